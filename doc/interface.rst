@@ -79,7 +79,7 @@ A stripe is 128 columns wide, 11 halo columns on each side included, so a line i
 beat has the first mark, and the last beat has s_axis_tlast. The engine counts the
 beats of a line itself: every 64 beats of a stripe form one line, and the line
 mark is not checked. A stripe of B beats has H = ceil(B / 64) rows. If the last
-beat ends a line early, the rest of that line is taken as pixels of zero colour
+beat ends a line early, the rest of that line is taken as pixels of zero color
 and zero depth.
 
 Configuration beats
@@ -92,7 +92,7 @@ ignored. The fields of a configuration beat are given in the following table.
 ========  =========  ========================================
 Bits      Field      Meaning
 ========  =========  ========================================
-11:0      address    word address (section 4)
+11:0      address    word address (section 3.1)
 27:12     data       value written
 127:28    --         ignored
 ========  =========  ========================================
@@ -117,8 +117,8 @@ Address           Word                                  Data bits used
 0x200             threshold T                           [7:0]
 ================  ====================================  =====================
 
-The kernel of radius r is a centred box followed by up to 11 bands, each band the
-difference of an outer and an inner centred box. A box of half-width a and
+The kernel of radius r is a centered box followed by up to 11 bands, each band the
+difference of an outer and an inner centered box. A box of half-width a and
 half-height b covers 2a+1 columns and 2b+1 rows. The fields of a kernel entry are
 given in the following table.
 
@@ -133,7 +133,7 @@ Bits     Entry 0                     Entries 1 to 11 (band k)
 
 Bands 1 to n of the kernel are used, in order. A kernel table is legal when each
 band's inner box lies within its outer box and no two of the kernel's parts
-(the centred box and the bands) overlap. For an illegal table the pixel values
+(the centered box and the bands) overlap. For an illegal table the pixel values
 are undefined. The beats, marks and TIDs of the output are as specified whatever
 the tables hold.
 
@@ -150,9 +150,11 @@ before. A stripe uses the set that was current at its first beat, until its last
 output beat has left its pipeline.
 
 Before writing its first word, a packet waits at the input (s_axis_tready low)
-until no stripe uses the set that it writes. The sender keeps this wait finite:
-it closes (sends the last beat of) every stripe that began before a packet before
-it sends the next packet. Data beats of open stripes may be sent between the
+until no draining stripe uses the set that it writes. Draining stripes need no
+further input, so the wait always ends. The sender closes (sends the last beat
+of) every stripe that began before a packet before it sends the next packet, so
+no open stripe holds that set. If one does (a sender error), the packet does not
+wait for it, to avoid a hang, and that stripe's pixel values are undefined. Data beats of open stripes may be sent between the
 beats of a packet. They are processed normally, and a stripe whose first beat
 comes before the packet's last beat uses the set current before the packet.
 
@@ -184,15 +186,15 @@ and D are taken over the pixels covered.
 For output pixel (x, y) with depth code dc:
 
 1. The radius is r = radius table entry dc, of the stripe's set.
-2. The colour sums C and area A start as those of the centred box (a, b) of
+2. The color sums C and area A start as those of the centered box (a, b) of
    kernel entry 0 of radius r.
 3. For each band k = 1 to n, its sums and area are the outer box's less the
    inner box's. With Sd its depth sum and Ab its area, the band is dropped when
    Sd < (dc - T) x Ab, computed exactly in signed arithmetic. Otherwise its
-   colour sums are added to C and Ab to A.
-4. Each output colour is round(C / A), that is floor((2C + A) / (2A)).
+   color sums are added to C and Ab to A.
+4. Each output color is round(C / A), that is floor((2C + A) / (2A)).
 
-For a legal kernel table, A is at least 1 and each output colour fits 10 bits.
+For a legal kernel table, A is at least 1 and each output color fits 10 bits.
 
 Sender rules and errors
 =======================
@@ -200,12 +202,13 @@ Sender rules and errors
 Rules
 -----
 
-The engine has twelve pipelines, and each stripe runs in one of them. A stripe is
+The engine has N = 6 x PIPES_PER_SLICE pipelines (twelve as built, six at
+PIPES_PER_SLICE = 1), and each stripe runs in one of them. A stripe is
 open from its first beat until its last beat is sent, and it then drains until
 its last output beat has been accepted at m_axis. The sender must keep these
 rules:
 
-* At most twelve stripes are open at a time.
+* At most N stripes are open at a time.
 * Every stripe that began before a packet is closed before the next packet.
 * For the stated rate, the open stripes are sent interleaved, at most four beats
   of one stripe in a turn. With longer turns the rate falls (see section 7).
@@ -223,7 +226,7 @@ First beat, TID t free, a pipeline free           the lowest-numbered free pipel
                                                   stripe, with the current set
 First beat, TID t free, no pipeline free, some    the beat waits until a pipeline is free
 stripe draining
-First beat, TID t free, twelve stripes open       the stripe is discarded: its beats are
+First beat, TID t free, N stripes open            the stripe is discarded: its beats are
 (a sender error)                                  accepted and dropped up to its last beat
 First beat, TID t draining                        the beat waits until t's last output beat is
                                                   accepted at m_axis, then as for a free TID
@@ -232,8 +235,10 @@ First beat, TID t open (a sender error)           the beat is taken as an ordina
 Data beat, TID t open                             taken by t's pipeline
 Data beat, TID t free or draining (a sender       accepted and dropped
 error)
-Configuration beat while both sets are in use     the beat waits until the set that it writes
-                                                  is released
+First beat of a packet, the set that it writes    the beat waits until those stripes have
+held by draining stripes                          drained
+First beat of a packet, the set that it writes    the packet writes at once (a sender error:
+held by an open stripe                            that stripe's pixel values are undefined)
 Output back-pressure (m_axis_tready low)          beats wait in the pipelines, and the input
                                                   stalls once their buffers are full
 Input pause (s_axis_tvalid low)                   pipelines stall without losing state
@@ -266,7 +271,7 @@ Rate
 ====
 
 A pipeline spends one cycle on each SAT write (one per input pixel), one on the
-centre read of each output pixel, and one on each box of its kernel. At radius 11
+center read of each output pixel, and one on each box of its kernel. At radius 11
 everywhere with 11 bands, a stripe row costs 128 + 106 x 24 = 2,672 cycles, or
 20.9 cycles per input pixel. Twelve pipelines then take 0.575 input pixels a
 cycle, 816 Mpix/s at 1.42 GHz, when the sender interleaves as section 5.1 says.

@@ -1,0 +1,155 @@
+=========================================
+Depth-of-field engine: design review
+=========================================
+
+.. sectnum::
+
+The plan was reviewed against the requirements before design work began. The
+review worked concrete cases through the plan and kept only the faults that it
+could show, each with its failing case. A second review of the fixed plan found
+three more cases. The plan now carries the fixes below.
+
+Findings
+========
+
+The findings are listed in the following table. Tests are runs of the top-level
+testbench, named by their plusarg (test=NAME). The specification is
+Depth-of-field engine: specification, and the interface is Depth-of-field
+engine: interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Under output back-pressure the last beats of a stripe waited in the
+       egress FIFO while their pipeline was handed to a new stripe. The egress
+       looked the TID up by pipeline, so those beats left under the new TID.
+     - serious
+     - The TID travels with the stripe through the pipeline and returns on
+       each output beat.
+     - test=handover
+   * - 2
+     - The plan assumed 11 halo rows above and below each stripe, which the
+       stripe fetch does not send. A stripe of 2,160 rows gave 2,138 output
+       rows.
+     - serious
+     - Boxes are clipped to the stripe's rows and divided by the clipped area.
+       A zero row after the last row keeps one read per bank.
+     - test=heights
+   * - 3
+     - Tables were written in place. A packet sent right after a frame changed
+       the last rows of up to 12 stripes still running, and a write during a
+       kernel walk mixed two kernels in one disc. Draining the pipelines before
+       each packet instead cut the rate to about 525 Mpix/s.
+     - serious
+     - Two table sets. A packet writes the set that no stripe holds, a stripe
+       keeps the set that was current at its first beat, and a packet waits
+       while both sets are held.
+     - test=config
+   * - 4
+     - With the sizing parameter private to the slice, a top at
+       PIPES_PER_SLICE = 1 gave a stripe to a pipeline that did not exist. A
+       sender allowed twelve open stripes deadlocked the six pipelines.
+     - serious
+     - One package constant sets both levels and the sender's limit of open
+       stripes.
+     - make bench-p1
+   * - 5
+     - In a write run the entry above went from a macro through the bank mux,
+       150 um of wire and a 20-bit adder into the next macro in one cycle,
+       about 655 of the 675 ps at B0.
+     - serious
+     - The builder reads the entry two columns ahead into a two-entry queue,
+       from a bank that is not being written.
+     - placed timing of the slice at the B0 period, with no macro-to-macro
+       path
+   * - 6
+     - A stripe of fewer than 23 rows produced no output and never freed its
+       pipeline, so twelve of them hung the engine. A TID reused at once let
+       two stripes' beats leave under one TID.
+     - serious
+     - With clipping every stripe of one row or more completes. A first beat on
+       a draining TID waits, and the other sender errors end in the outcomes of
+       the interface, section 5.2.
+     - test=heights, test=handover, test=errors
+   * - 7
+     - After a two-cycle reset the top was clean while the far slice, three
+       register stages behind, still sent beats of an old stripe, and its
+       credit returns pushed a counter past its FIFO's depth.
+     - serious
+     - The internal reset is stretched over the distribution, input credits
+       start at zero and are returned when each slice leaves reset, and rst_n
+       has a minimum length (specification, section 11).
+     - test=reset
+   * - 8
+     - A single reserved M6 band of 70 um over the central band left the
+       logic's 32 mA per rail to arrive over M5 from up to 35 um away, about
+       1.5% of drop against the slice's 1.0%.
+     - serious
+     - The reserved third is spread over the slice as bands of 2.3 um in every
+       7 um, with the slice's M6 straps between them.
+     - static IR drop of the slice
+   * - 9
+     - A radius code of 12 to 15 selected a kernel that does not exist, and a
+       half-size of 13 read rows that the window had already overwritten.
+     - minor
+     - Values above 11 are stored as 11.
+     - test=config
+   * - 10
+     - The plan's 25 cycles per pixel and its 20.9 cycles per input pixel
+       counted different pixels. Per output pixel the schedule costs 25.2
+       cycles.
+     - minor
+     - Rates are counted in input pixels, halo columns included. The limit is
+       25 cycles per input pixel.
+     - specification, section 3.3, and test=workload
+   * - 11
+     - With the south macro row oriented like the north row, its read pins lay
+       62 to 84 um from the central band.
+     - minor
+     - The south row is placed MX and R180.
+     - make check-floorplan
+   * - 12
+     - At PIPES_PER_SLICE = 1 the outline at 58% and 1.6:1 is about
+       240 x 150 um, which neither two macro rows (168 um) nor one row
+       (273 um) fits.
+     - minor
+     - The outline is turned, long side north-south, to about 150 x 240 um.
+     - specification, section 12
+   * - 13
+     - A reused TID overtook the old stripe's last beat at the egress. That
+       beat waited in one slice's egress FIFO while the new stripe with the
+       same TID ran on another slice, and round-robin sent the new stripe's
+       beats first.
+     - serious
+     - A TID stays reserved until its last beat is accepted at m_axis.
+     - test=handover
+   * - 14
+     - The 4K60 rate depended on an input order that the plan never required.
+       A sender of whole stripes, or of a line per turn, blocked the single
+       input stream on one pipeline's 4-beat FIFO while that pipeline took its
+       line at one pixel per kernel walk.
+     - serious
+     - The interface (section 5.1) requires that open stripes be interleaved,
+       at most four beats of a stripe per turn. One line per turn would not
+       reach the rate with 4-beat FIFOs, because a line of 64 beats is taken
+       over a whole output row of about 2,672 cycles, so twelve turns take
+       twelve rows.
+     - test=workload, sending one beat per turn
+   * - 15
+     - Egress credits and configuration beats could reach slices still in
+       reset, because the slices leave reset up to three cycles after the top.
+     - serious
+     - Each slice's output credit counter starts at the egress FIFO's depth and
+       the egress returns none after reset. s_axis_tready stays low after reset
+       until every slice has returned its first input credits.
+     - test=reset
+
+Finding 12 is covered by the specification alone, because the flow runs at
+PIPES_PER_SLICE = 2.

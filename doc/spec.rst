@@ -1,0 +1,603 @@
+========================================
+Depth-of-field engine: specification
+========================================
+
+.. sectnum::
+
+The depth-of-field engine blurs each video frame by depth. It forms each output
+pixel as the normalized sum of a disc of boxes, read from a summed-area table
+(SAT) of the pixel's stripe. The stripe fetch delivers a frame as vertical
+stripes 128 columns wide, with 11 halo columns on each side and no halo rows, so
+a stripe gives 106 output columns. Each stripe runs whole in one of twelve
+pipelines, two in each of six identical slices (dof_slice). The top level
+(dof_top) steers input beats to the pipelines and merges their output into one
+stream. What is seen at the ports of both levels is specified in
+Depth-of-field engine: interface.
+
+Design
+======
+
+The engine is built in ASAP7 and signed off first at 1.42 GHz (stepping A0). The
+1.48 GHz point (stepping B0) is reached by timing ECO on the A0 databases,
+without changes to the RTL, the floorplan, the power grid or the clock tree. The
+main figures are given in the following table.
+
+==========================  =====================================================
+Item                        Value
+==========================  =====================================================
+Core clock, A0              1.42 GHz (704 ps)
+Core clock, B0              1.48 GHz (675 ps)
+Scan shift clock            200 MHz (5.0 ns)
+Slices                      6, with PIPES_PER_SLICE = 2, so 12 pipelines
+SRAMs                       144 fakeram_256x128, 24 per slice
+Cells (estimate)            52,000 per slice, 22,000 at the top, 335,000 in all
+Rate limit                  25 cycles per input pixel (681 Mpix/s at A0)
+Rate of the schedule        20.9 cycles per input pixel (816 Mpix/s at A0)
+Setup corner                SS, 0.63 V, 100 C, with 5% OCV
+Hold corners                SS and FF, with 5% OCV
+==========================  =====================================================
+
+Rates are counted in input pixels, halo columns included. In this unit 4K60 needs
+3,840 x 128/106 x 2,160 x 60 = 601 Mpix/s.
+
+Arithmetic
+==========
+
+SAT entry
+---------
+
+A SAT entry holds four running sums, 78 bits in all: R, G and B at 20 bits each
+and depth at 18 bits. The entry of column c and row y of a stripe is
+S(c, y) = rowsum(c, y) + S(c, y-1), where rowsum(c, y) is the sum of row y from
+column 0 to column c. Row -1 and column -1 read as zero.
+
+The sums wrap modulo 2^20 and 2^18. A difference of wrapped entries is exact as
+long as the true box sum fits the width. The largest box is 23 x 23 = 529 pixels,
+set by the largest half-size of 11, and its sums fit as the following table
+shows.
+
+=========  =============  =======================  ==========  =============
+Channel    Pixel range    Largest box sum          Width       Modulus
+=========  =============  =======================  ==========  =============
+R, G, B    0 to 1,023     529 x 1,023 = 541,167    20 bits     1,048,576
+Depth      0 to 255       529 x 255 = 134,895      18 bits     262,144
+=========  =============  =======================  ==========  =============
+
+Box sums and banks
+------------------
+
+A box of half-width a and half-height b centered on (x, y) has the sum::
+
+    S(x+a, y+b) - S(x-a-1, y+b) - S(x+a, y-b-1) + S(x-a-1, y-b-1)
+
+Its corner columns differ by 2a+1 and its corner rows by 2b+1. Both are odd, so
+the four corners take all four combinations of row parity and column parity.
+Entries are stored in four banks by (row parity, column parity), and each box
+reads each bank once. Two reads of one box do not contend for a macro.
+
+The two added corners differ in both parities, so they fall in one diagonal pair
+of banks, either {00, 11} or {01, 10}. The combiner forms
+(bank 00 + bank 11) - (bank 01 + bank 10) on each channel and negates the result
+when the corner (x+a, y+b) lies in bank 01 or 10. No crossbar is placed between
+the banks and the combiner.
+
+Clipping
+--------
+
+A box that reaches above row 0 or below the last row H-1 is clipped to the
+stripe. Columns need no clipping, because output columns 11 to 116 with
+half-widths up to 11 reach columns -1 to 127 only.
+
+Clipped corners keep one read in each bank, as follows:
+
+* A bottom corner row beyond H-1 becomes H-1 or H, whichever differs in parity
+  from the top corner row (either, when the top corner is clipped too). After the last input row the builder writes row H of
+  zero pixels, so S(c, H) = S(c, H-1) and either row gives the same sum.
+* A top corner row below 0 reads as zero. Such corners, and corners in column
+  -1, are not stored and not read. A zero top corner takes the row parity
+  opposite to the bottom corner row, so the combiner puts its zeros in the two
+  banks that the box does not read.
+
+Note that a top corner fixed at row -1 would put its zeros in the banks of the
+bottom corners whenever the bottom row is odd (for example y = 0 and b = 1), and
+the combiner's sign rule would then fail. The area of a clipped box is::
+
+    (2a+1) x (min(y+b, H-1) - max(y-b-1, -1))
+
+Near-depth test and normalizer
+------------------------------
+
+Depth codes grow with distance, and the rule for dropping a band is given in
+Depth-of-field engine: interface, section 4.2. The test compares the band's depth
+sum with (dc - T) x A and needs no division. The factor dc - T lies in -255 to
+255 and the band area A is at most 529, so the product and the comparison fit
+19 bits signed.
+
+The centered box is never dropped and always holds the center pixel, so the
+accepted area is 1 to 529 (10 bits), and the color sums stay below 2^20. The
+normalizer divides each of the three color sums by the accepted area, rounded to
+nearest, in three pipelined dividers.
+
+Pipeline
+========
+
+Units
+-----
+
+A pipeline contains the units of the following table, in data-flow order. The
+two table sets are shared by the slice's pipelines, with a read port for each.
+
+=================  =============================================================
+Unit               Function
+=================  =============================================================
+Input FIFO         4 beats of dispatch data, one credit returned per beat taken
+SAT builder        running row sum in a one-cycle loop, adds the entry above,
+                   writes one entry per input pixel
+Banks 0 to 3       768 words of 78 bits, three macros behind a 3:1 read mux
+Sequencer          center read, radius lookup, kernel walk, corner addresses
+                   and clipping
+Table sets 0, 1    depth-to-radius table, kernel table and threshold
+Combiner           four registered corner reads to one box sum, with the sign
+                   fix
+Near-depth test    band difference, then the compare against (dc - T) x A
+Accumulator        color sums and accepted area, in a one-cycle loop with the
+                   band-drop select
+Normalizer         three pipelined dividers
+Output FIFO        pairs two pixels of one line into a beat with the stripe's
+                   TID
+=================  =============================================================
+
+The row sum and the accumulator are one-cycle loops and cannot be pipelined.
+Everything that feeds them (the corner reads, the band difference, the multiply
+and the compare) is registered ahead of the loop, so each loop holds only its
+adders and a select.
+
+Schedule
+--------
+
+Each pipeline cycle is one of three kinds:
+
+* A write cycle writes one SAT entry into one bank.
+* A center cycle reads the 1 x 1 box of the next output pixel to obtain its
+  depth.
+* A box cycle reads one box of the current kernel.
+
+The kernel of radius r is a centered box followed by its bands, each band two
+boxes. The center cycle of pixel n+1 is issued during the kernel walk of pixel
+n, so the radius lookup and the kernel table read add no idle cycles. Halo
+columns cost their write cycle only.
+
+Cycle budget
+------------
+
+The worst case is radius 11 everywhere with 11 bands, 23 boxes a pixel. The cost
+of one stripe row is given in the following table.
+
+==============  =========================  ==========
+Cycles          Count                      Total
+==============  =========================  ==========
+Write           128 columns                128
+Center          106 pixels                 106
+Box             106 pixels x 23 boxes      2,438
+Row                                        2,672
+==============  =========================  ==========
+
+A row therefore costs 2,672/128 = 20.9 cycles per input pixel. Twelve pipelines
+take 12 x 128/2,672 = 0.575 input pixels a cycle, which is 816 Mpix/s at A0 and
+851 Mpix/s at B0. The limit of 25 cycles per input pixel allows 3,200 cycles a
+row, 681 Mpix/s at A0 and 710 Mpix/s at B0, so the schedule keeps 528 cycles a
+row (16.5%) in reserve.
+
+Over a whole stripe of H rows the builder writes H+1 rows (the input rows and the
+zero row), so a stripe costs (H+1) x 128 + H x 2,544 cycles. The rows written
+before the first output row are paid back by the last output rows, which have no
+rows left to write.
+
+The schedule assumes that input is waiting whenever the builder needs it. The
+write run after each output row (section 4.2) needs 12 beats in 24 cycles, three
+times the input FIFO, so the rest of the run waits for beats that come over the
+shared input stream. These waits and the start of each stripe are paid from the
+reserve of 528 cycles. The sustained workload of the testbench measures the
+result.
+
+The ports carry the load easily. At the schedule's rate the input takes 0.29
+beats a cycle and the output 12 x 53/2,672 = 0.24 beats a cycle.
+
+Memories
+========
+
+Banks
+-----
+
+Each bank holds the entries of one row parity and one column parity of the
+24-row window, 12 rows x 64 columns = 768 entries, in three fakeram_256x128
+macros of four rows each. Bits 78 to 127 of each word are unused and written as
+zero. An entry (c, y) is placed as the following table gives.
+
+====================  ========================================
+Field                 Value
+====================  ========================================
+Bank                  (y mod 2, c mod 2)
+Window row            w = y mod 24
+Macro in the bank     (w div 2) div 4, from 0 to 2
+Word address          ((w div 2) mod 4) x 64 + (c div 2)
+====================  ========================================
+
+The macro is single-ported. Its only timing view is typical, with 218 ps from
+clock to read data and 50 ps of setup and hold, and sign-off derates such a view
+by 10%, to 240 ps and 55 ps. Figures that rest on these values are estimates.
+Read data is undefined while ce_in is low, so it is used only in the cycle after
+an enabled read. The wrapper dof_sram is the only module that names the macro.
+Note that the kit's behavioral model ORs a written word into the old one, so the
+testbench uses a macro model that overwrites.
+
+Window and write order
+----------------------
+
+While output row y is produced, the window holds rows y-12 to y+11, which covers
+the corner rows of half-heights up to 11. The builder writes row y+12 into the
+storage of row y-12, the same window row.
+
+Column c of row y-12 is read by output pixels c-11 to c+12, last by pixel c+12.
+The builder therefore writes column c of row y+12 only after pixel c+12 of row y
+has issued its last box, 13 columns behind the sequencer. Columns 0 to 103 are
+written one per kernel walk, during pixels 13 to 116. Columns 104 to 127 follow
+the last pixel of the row as a write run of 24 cycles. Column c of row y+12 is
+first read by pixel c-11 of row y+1, so the run must reach column 104 before row
+y+1 reaches pixel 93.
+
+Before the first output row the builder fills rows 0 to 11 (or 0 to H, for a
+stripe of H < 12 rows) with write cycles alone. Row H-1 is written during output
+row H-13 and the zero row during output row H-12. The builder thus learns from
+s_axis_tlast that row H-1 is the last before the sequencer starts output row
+H-11, the first that is clipped at the bottom.
+
+Entry above
+-----------
+
+In write cycles the builder reads the entry two columns ahead, S(c+2, y-1), into
+a two-entry queue. That entry has the other row parity, so it does not lie in the
+bank being written, and it is registered a cycle before use. No path runs from a
+macro through the adders into a macro in one cycle. Columns 0 and 1 of a row
+take their entries above from registers that hold the builder's first two writes
+of the previous row.
+
+Top logic
+=========
+
+Ingress
+-------
+
+The ingress takes the input stream through a skid buffer and decodes
+configuration beats. Its stripe table holds the state of each of the 64 TIDs
+(free, open or draining) and the pipeline of each open stripe. A stripe is given
+to the lowest-numbered free pipeline at its first beat, with its TID and its
+table set, and the TID then travels with the stripe through the pipeline and
+returns on each output beat. Each data beat is broadcast with its pipeline
+number to all slices. The ingress registers the beat once more for each slice
+row, in the west strip, so no top wire spans more than one slice and one channel
+in a cycle.
+
+A pipeline is free once its last output beat has left the slice. Its TID stays
+reserved until that beat is accepted at m_axis, so a new stripe with the same
+TID cannot overtake the old one in the egress.
+
+Credits
+-------
+
+Flow control into and out of the slices uses the credits of the following table.
+No ready signal crosses the die within a cycle.
+
+=====================  ==========  =========================  ====================
+Loop                   Depth       Counter after reset        First credits
+=====================  ==========  =========================  ====================
+Input, per pipeline    4 beats     0, in the top              4, when the slice
+                                                              leaves reset
+Output, per slice      4 beats     4, in the slice            none
+=====================  ==========  =========================  ====================
+
+The input FIFO holds one turn of the sender (four beats of a stripe), so a turn
+to an empty FIFO is taken without stalling the stream. A slice needs
+2 x 53/2,672 = 0.04 output beats a cycle, and four credits over a round trip of
+up to 10 cycles sustain 0.4.
+
+Egress
+------
+
+The egress holds a FIFO of 4 beats for each slice and forwards their beats to
+m_axis round-robin. It tells the stripe table when a stripe's last beat is
+accepted. s_axis_tready and m_axis_tvalid come from registers.
+
+Table sets
+----------
+
+Each slice keeps both table sets, held in clock-gated flops and shared by its
+pipelines. A set holds a depth-to-radius table of 256 entries of 4 bits, a kernel
+table of 12 radii with 12 entries each, and an 8-bit threshold. Configuration
+beats are sent to all slices and need no credit. The top counts the open and
+draining stripes of each set and keeps a configuration packet waiting while its
+set is held, as Depth-of-field engine: interface, section 3.2 describes.
+
+Clocking
+========
+
+The engine has one clock, clk, timed in the modes of the following table. No
+clock is generated or divided inside the engine.
+
+===========  =========  =======  ==========  ===========================
+Mode         Period     scan_en  scan_mode   Uncertainty, setup and hold
+===========  =========  =======  ==========  ===========================
+func, A0     704 ps     0        0           20 ps, 8 ps
+func, B0     675 ps     0        0           20 ps, 8 ps
+shift        5.0 ns     1        1           20 ps, 8 ps
+===========  =========  =======  ==========  ===========================
+
+Each slice builds a clock tree from its clk pin. The SRAM clock pins are reached
+a designed offset ahead of the logic, at least 40 ps at FF. The offset moves time
+from the paths into the macros to the paths out of them, as the following table
+shows at B0 with the derated macro figures (estimates).
+
+===============================  ================  ================
+Path                             No offset         40 ps offset
+===============================  ================  ================
+Macro read into corner register  415 ps            455 ps
+Logic into macro                 600 ps            560 ps
+Hold at macro, 55 ps + 8 ps      63 ps             23 ps
+===============================  ================  ================
+
+The first row is the time left for the bank mux, the wire and the register's
+setup. The second is the time for the logic and wire ahead of the macro's setup.
+The last is the hold time that the data path into the macro must supply, which a
+flop's clock-to-output nearly covers alone.
+
+The top's tree reaches the six slice clk pins at equal delay through a balanced
+trunk, and balances the top's registers against the slices' internal insertion
+delay. Flat timing across both levels confirms the balance.
+
+Clock gating uses one wrapper, dof_clock_gate, an integrated clock gate whose test
+enable is scan_en. It gates the table sets, the FIFOs and each pipeline stage
+that stalls.
+
+Timing plan
+===========
+
+Port budgets
+------------
+
+Port budgets at the top are 40% of the period for inputs and 50% for outputs,
+against the mean clock arrival at the registers, in both modes. The outputs get
+the larger share because the ISP's blend stage sits farther away than the stripe
+fetch. The budgets in func mode are given in the following table.
+
+=======================================  ==========  ==========
+Budget                                   A0          B0
+=======================================  ==========  ==========
+Period                                   704 ps      675 ps
+Input delay, outside the engine (40%)    282 ps      270 ps
+Input pin to first register              402 ps      385 ps
+Output delay, outside the engine (50%)   352 ps      338 ps
+Last register to output pin              332 ps      317 ps
+=======================================  ==========  ==========
+
+The inside figures are the period less the outside share and the 20 ps setup
+uncertainty. The input and output registers sit in the west and east strips,
+next to their pins.
+
+Every slice port is registered inside the slice within 20 um of its pin, so the
+top owns almost the whole cycle on its wires. The longest of them crosses a
+slice in its M6 bands and cannot be buffered there. From the kit's M6 resistance
+and capacitance, 335 um of M6 is about 90 ps (an estimate), well inside the
+cycle.
+
+Critical paths
+--------------
+
+The critical paths are expected in the slice:
+
+* the SRAM read through the bank mux into the corner registers,
+* the builder's path from the entry-above queue through the adders into the
+  macros,
+* the row-sum loop and the accumulator loop.
+
+Margins for B0
+--------------
+
+B0 may not change the RTL, so the RTL is pipelined until the slice's placed slack
+at the B0 period is within 5% of that period (34 ps). The A0 flow signs off at
+704 ps but repairs to a setup margin of 30 ps, which leaves its paths at 674 ps,
+about the B0 period. It keeps SLVT cells under about 20% of each level. The B0
+ECO then closes only the paths that this margin did not cover, within its limits
+of 5% of a level's instances touched, no flop added and at most 32% SLVT.
+
+Floorplan
+=========
+
+Floorplan figures in this section are planned. The flow measures them, and the
+slice outline is fixed at RTL freeze from the measured area.
+
+Slice outline
+-------------
+
+The slice is sized at 58% starting utilization, counted as standard-cell and
+macro area over core area on the scan netlist before placement, in a rectangle of
+about 1.6:1, long east-west. The derivation is given in the following table.
+
+==========================================  ==================
+Item                                        Area or size
+==========================================  ==================
+One macro, 16.72 x 84 um                    1,404.5 um2
+24 macros                                   33,708 um2
+Standard cells, 52,000 (estimate)           about 7,000 um2
+Core at 58%                                 70,186 um2
+Core outline at 1.6:1                       about 335 x 210 um
+==========================================  ==================
+
+The height agrees with the macro rows. Two rows of 84 um and a central band of
+42 um make 210 um. Across the slice each pipeline takes six macros and three pin
+channels, 6 x 16.72 + 3 x 12 = 136 um, and the two pipelines leave about 62 um
+for the table sets between them and the core margins.
+
+Macros
+------
+
+Each half of the slice holds one pipeline. Its 12 macros stand in two rows, six
+flush with the north core edge and six flush with the south core edge. Banks of
+even row parity take the north row and banks of odd row parity the south row,
+each bank three adjacent macros.
+
+All pins of the macro lie on one long edge, on M4. The following table gives
+where the pins in use lie, measured from the macro's lower edge in its frame.
+
+====================================  ================
+Pins                                  From lower edge
+====================================  ================
+Read data, rd_out[77:0]               0 to 22 um
+Write data, wd_in[77:0]               39 to 61 um
+Address, enables and clock            78 to 84 um
+====================================  ================
+
+Macros are paired back to back, with a pin channel of about 12 um between the
+two pin edges of a pair. The orientations of the following table bring the read
+pins of both rows next to the central band.
+
+=======  ====================  ================
+Row      Banks                 Orientations
+=======  ====================  ================
+North    00, 01                R0 and MY
+South    10, 11                MX and R180
+=======  ====================  ================
+
+The write data, address and clock nets therefore run up the pin channel to the
+far end of the macro, while the read data leave at the band.
+
+Central band and pins
+---------------------
+
+The central band, about 42 um tall and as wide as the slice, holds the logic.
+Each pipeline's combiner sits at the center of its half, equally far from its
+four bank muxes, which sit at the mouths of the pin channels. The shared table
+sets sit between the two halves. Dispatch pins are on the west edge and output
+pins on the east edge, both at the height of the central band. Scan pins, clk
+and rst_n are on the south edge. The slice routes on M1 to M6.
+
+M6 reservation
+--------------
+
+The top reserves a third of the slice's M6 tracks. The slice keeps them as
+horizontal bands spread evenly over its height, about 2.3 um of every 7 um,
+free of the slice's wires and straps. Its M6 straps lie between the bands, so
+each cell and macro stays within a few microns of an M6 strap.
+
+At the M6 pitch of 64 nm, 7 um holds 109 tracks, of which the band takes 36. The
+30 bands of a 210 um slice hold about 1,090 tracks. The top's bus across one
+slice is at most about 90 wires (88 dispatch bits and 2 credit returns across a
+west-column slice, 70 output bits and 1 credit across an east-column slice).
+
+Top
+---
+
+The top places the six slices, all R0, in two columns and three rows, with
+channels of 12 um between them. A strip of about 15 um along the west edge holds
+the ingress and a strip along the east edge the egress. The die is then about
+15 + 335 + 12 + 335 + 15 = 712 um wide and 3 x 210 + 2 x 12 = 654 um tall,
+about 720 x 680 um with its core margins. The top's dispatch bus to the
+east-column slices crosses the west-column slices in their M6 bands, and the
+output of the west-column slices crosses the east-column slices. The top routes
+on M1 to M7.
+
+Power
+=====
+
+The power grid is built of the layers in the following table.
+
+==========  ========================================  ====================================
+Layer       Slice                                     Top
+==========  ========================================  ====================================
+M1, M2      cell rails                                cell rails
+M5          straps across the macros' M4 supply pins  --
+M6          straps between the reserved bands,        --
+            which are the slice's supply pins
+M7          --                                        straps over the slices, landing on
+                                                      the slices' M6 straps
+M8, M9      --                                        grid fed at points on a bump pitch
+==========  ========================================  ====================================
+
+The slice hangs from the top's grid, so their static drops add. The limit of
+2.5% per rail at SS (15.8 mV at 0.63 V) is split into 1.0% (6.3 mV) for the slice
+and 1.5% (9.5 mV) for the top, because the top's grid carries the current of all
+six slices. A slice draws about 80 mW, counting 2.5 mW for each of its 24 SRAMs
+and about 20 mW for its logic (an estimate), which is 127 mA per rail at 0.63 V.
+
+Scan
+====
+
+Every flop is a scan flop. The engine has 28 chains, 4 in each slice and 4 in
+the top, with scan_in and scan_out on the south edge of the top and of each
+slice. Shift runs at 200 MHz with scan_en and scan_mode high. The clock gates'
+test enable is scan_en, so gated flops are clocked during shift. scan_mode high
+holds the internal reset inactive, so rst_n does not disturb a shift.
+
+Reset
+=====
+
+ASAP7 has no scan flop with an asynchronous reset, so all resets inside the
+engine are synchronous. rst_n passes a two-flop synchronizer (dof_sync) in the
+top. The behavior at the ports is given in Depth-of-field engine: interface,
+section 6. The lengths below are derived from the stages that a reset must
+cover, which the following table lists.
+
+==========================================  ===============
+Stage                                       Cycles
+==========================================  ===============
+rst_n synchronizer                          2
+Reset distribution to the far slice         up to 3
+Top registers next to a slice, each way     up to 3
+Slice port registers, each way              2
+==========================================  ===============
+
+rst_n must be held low for at least 3 cycles of a running clk. The first edge
+after rst_n falls may sample it in a metastable state. The second edge samples
+it cleanly, and the third cycle is margin for the skew of rst_n against clk.
+
+The synchronizer stretches the internal reset to 16 cycles after the
+synchronized rst_n rises. Each slice enters and leaves reset up to 3 cycles after
+the top, so it is in reset together with the top for at least 16 - 3 = 13
+cycles. The longest path in flight between the top and a slice is 3 + 2 = 5
+cycles each way, and a credit round trip 10 cycles. A beat or credit sent just
+before its sender entered reset therefore reaches its receiver before the
+receiver leaves reset, and none survives the reset.
+
+After the reset, the top sends no beat to a slice before that slice has returned
+its input credits. s_axis_tready stays low until every slice has done so, so no
+configuration beat reaches a slice in reset. The egress returns no output
+credits after reset, because each slice's counter starts full.
+
+Sizing parameter
+================
+
+The sizing parameter PIPES_PER_SLICE (range 1 to 2, planned 2) lives in the
+package dof_pkg, which both levels import. The top instantiates the slice without
+override and derives its pipeline count, stripe table, credits and the sender's
+limit of open stripes from the same constant. It stays at 2 unless the first
+synthesis shows that 1 comes nearer the planned size. Both levels stay under the
+110,000 cells that sign-off handles in one ASAP7 level. The two settings compare
+as the following table shows.
+
+================================  ==================  ==================
+Figure                            2 (planned)         1
+================================  ==================  ==================
+Pipelines, open-stripe limit      12                  6
+SRAMs                             144                 72
+Cells (estimate)                  335,000             200,000
+Rate of the schedule, A0          816 Mpix/s          408 Mpix/s
+Rate at the limit, A0             681 Mpix/s          341 Mpix/s
+Covers                            4K60 (601 Mpix/s)   4K30 (300 Mpix/s)
+Slice outline (planned)           335 x 210 um        150 x 240 um
+================================  ==================  ==================
+
+At 1 a slice holds one pipeline, both table sets and 12 macros (16,854 um2), and
+about 30,000 cells (4,000 um2, an estimate). At 58% and 1.6:1 that gives about
+240 x 150 um, and neither two macro rows (168 um tall) nor one row (273 um long)
+fits it lying east-west. The same arrangement of one pipeline fits with the long
+side north-south, about 150 x 240 um, with a central band of about 70 um. The
+rate goal of the sustained workload applies at 2 only.
