@@ -1,0 +1,535 @@
+// ============================================================================
+// dof_tb.sv
+// Self-checking testbench of dof_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module dof_tb;
+
+  import dof_pkg::*;
+
+  // ==========================================================================
+  // Vector format
+  // ==========================================================================
+
+  localparam int STIMULUS_WORDS  = 16384;
+  localparam int EXPECTED_WORDS  = 32768;
+
+  localparam logic [3:0] OP_BEAT   = 4'd0;
+  localparam logic [3:0] OP_IDLE   = 4'd1;
+  localparam logic [3:0] OP_RESET  = 4'd2;
+  localparam logic [3:0] OP_READY  = 4'd3;
+  localparam logic [3:0] OP_STALL  = 4'd4;
+  localparam logic [3:0] OP_SWEEP  = 4'd6;
+  localparam logic [3:0] OP_END    = 4'd15;
+
+  localparam logic [3:0] READY_ALWAYS = 4'd0;
+  localparam logic [3:0] READY_RANDOM = 4'd1;
+  localparam logic [3:0] READY_BURSTS = 4'd2;
+  localparam logic [3:0] READY_HOLD   = 4'd3;
+
+  localparam logic [3:0] KIND_BEAT  = 4'd0;
+  localparam logic [3:0] KIND_EPOCH = 4'd1;
+  localparam logic [3:0] KIND_END   = 4'd15;
+
+  localparam int RESET_CYCLES    = 8;
+  localparam int RESET_DELAY     = 3;
+  localparam int RESET_RELEASE   = 18;
+  localparam int WATCHDOG_CYCLES = 300000;
+  localparam int STALL_CYCLES    = 20000;
+  localparam int FLUSH_CYCLES    = 300;
+  localparam int MAX_ERRORS      = 10;
+
+  // The workload's window opens once every pipeline has begun output row 12.
+  // Until then the builder fills the free half of the row window at the full
+  // input rate, which is no steady state.
+  localparam int STEADY_BEATS    = (WINDOW_ROWS / 2) * OUT_BEATS;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic                  clk           = 1'b0;
+  logic                  rst_n         = 1'b0;
+  logic                  s_axis_tvalid = 1'b0;
+  logic                  s_axis_tready;
+  logic [127:0]          s_axis_tdata  = '0;
+  logic [2:0]            s_axis_tuser  = '0;
+  logic [TID_BITS-1:0]   s_axis_tid    = '0;
+  logic                  s_axis_tlast  = 1'b0;
+  logic                  m_axis_tvalid;
+  logic                  m_axis_tready = 1'b0;
+  logic [63:0]           m_axis_tdata;
+  logic [TID_BITS-1:0]   m_axis_tid;
+  logic                  m_axis_tuser;
+  logic                  m_axis_tlast;
+  logic                  scan_en       = 1'b0;
+  logic                  scan_mode     = 1'b0;
+  logic [27:0]           scan_in       = '0;
+  logic [27:0]           scan_out;
+
+  dof_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tid    (s_axis_tid),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tid    (m_axis_tid),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Clock and run options
+  // ==========================================================================
+
+  real   period_ns = 1.0;
+  string test_name = "workload";
+  string case_name = "";
+  int    seed      = 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  logic [91:0] stimulus [0:STIMULUS_WORDS-1];
+  logic [71:0] expected [0:EXPECTED_WORDS-1];
+
+  // expected beats of the current epoch, one linked list for each TID
+  int head      [64];
+  int tail      [64];
+  int pending   [64];
+  int position  [64];
+  int taken     [64];
+  int next_beat [0:EXPECTED_WORDS-1];
+  int expected_pointer = 0;
+  int outstanding      = 0;
+  int received         = 0;
+  int received_total   = 0;
+  int tids_steady      = 0;
+
+  int unsigned cycle         = 0;
+  int unsigned last_progress = 0;
+  int          errors        = 0;
+  bit          input_fire    = 1'b0;
+  bit          first_after_reset = 1'b0;
+
+  // reset window, counted in rising edges from the fall of rst_n
+  int  reset_fall_cycle = 0;
+  int  reset_length     = RESET_CYCLES;
+  bit  reset_window     = 1'b1;
+  bit  initial_reset    = 1'b1;
+  bit  fresh_epoch      = 1'b1;
+
+  // output hold check
+  bit          hold_pending = 1'b0;
+  logic [71:0] hold_beat    = '0;
+
+  // workload window
+  bit          window_open    = 1'b0;
+  bit          window_closed  = 1'b0;
+  int unsigned window_start   = 0;
+  int unsigned window_end     = 0;
+  int unsigned window_beats   = 0;
+
+  // port behaviour
+  int unsigned random_state      = 32'h1234_5678;
+  int unsigned stall_probability = 0;
+  logic [3:0]  ready_mode        = READY_ALWAYS;
+  int unsigned ready_probability = 0;
+  int unsigned ready_low_min     = 0;
+  int unsigned ready_low_max     = 0;
+  int unsigned ready_high_min    = 0;
+  int unsigned ready_high_max    = 0;
+  int unsigned ready_count       = 0;
+  bit          ready_level       = 1'b1;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit draw(int unsigned probability);
+    return (next_random() & 32'hff) < probability;
+  endfunction
+
+  function automatic int unsigned between(int unsigned low, int unsigned high);
+    if (high <= low) return low;
+    return low + next_random() % (high - low + 1);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s cycle %0d: %s", case_name, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", case_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic string pixel_text(logic [29:0] pixel);
+    return $sformatf("(%0d %0d %0d)", pixel[9:0], pixel[19:10], pixel[29:20]);
+  endfunction
+
+  // load the next epoch's expected beats
+  function automatic void load_epoch();
+    for (int tid = 0; tid < 64; tid++) begin
+      head[tid]     = -1;
+      tail[tid]     = -1;
+      pending[tid]  = 0;
+      position[tid] = 0;
+      taken[tid]    = 0;
+    end
+    outstanding = 0;
+    received    = 0;
+    tids_steady = 0;
+    while (expected_pointer < EXPECTED_WORDS && expected[expected_pointer][71:68] == KIND_BEAT) begin
+      int tid;
+      tid = int'(expected[expected_pointer][67:62]);
+      next_beat[expected_pointer] = -1;
+      if (tail[tid] < 0) head[tid] = expected_pointer;
+      else next_beat[tail[tid]] = expected_pointer;
+      tail[tid] = expected_pointer;
+      pending[tid]++;
+      outstanding++;
+      expected_pointer++;
+    end
+    if (expected_pointer < EXPECTED_WORDS && expected[expected_pointer][71:68] == KIND_EPOCH)
+      expected_pointer++;
+  endfunction
+
+  // ==========================================================================
+  // Output checker and reset checks
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    int since_fall;
+    cycle++;
+    input_fire = s_axis_tvalid && s_axis_tready;
+    since_fall = int'(cycle) - reset_fall_cycle;
+
+    // reset window
+    if (reset_window) begin
+      if (since_fall == RESET_DELAY + 1) begin
+        if (!initial_reset)
+          $display("dof_tb: reset at cycle %0d, %0d beats left and %0d still expected",
+                   reset_fall_cycle, received, outstanding);
+        load_epoch();
+        fresh_epoch  = 1'b1;
+        hold_pending = 1'b0;
+      end
+      if (since_fall > RESET_DELAY && since_fall <= reset_length + RESET_RELEASE && s_axis_tready)
+        fail($sformatf("s_axis_tready high %0d cycles after rst_n fell", since_fall));
+      if (since_fall > reset_length + RESET_RELEASE)
+        reset_window = 1'b0;
+    end
+    if (since_fall > RESET_DELAY && fresh_epoch && m_axis_tvalid)
+      fail("m_axis_tvalid high after a reset before any new input");
+    if (fresh_epoch && input_fire && !s_axis_tuser[2])
+      fresh_epoch = 1'b0;
+
+    // output beat held until taken
+    if (hold_pending && !(reset_window && since_fall >= 1)) begin
+      if (!m_axis_tvalid)
+        fail("m_axis_tvalid fell before its beat was taken");
+      else if ({m_axis_tid, m_axis_tuser, m_axis_tlast, m_axis_tdata} != hold_beat)
+        fail("output beat changed before it was taken");
+    end
+    hold_pending = m_axis_tvalid && !m_axis_tready;
+    hold_beat    = {m_axis_tid, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+
+    // output beat against the model
+    if (m_axis_tvalid && m_axis_tready && !(initial_reset && since_fall <= RESET_DELAY)) begin
+      int tid;
+      tid = int'(m_axis_tid);
+      last_progress = cycle;
+      if (pending[tid] == 0) begin
+        fail($sformatf("extra beat on TID %0d: data %h tuser %0d tlast %0d",
+                       tid, m_axis_tdata, m_axis_tuser, m_axis_tlast));
+      end else begin
+        logic [71:0] entry;
+        logic [63:0] data;
+        int          row;
+        int          column;
+        entry  = expected[head[tid]];
+        data   = {2'b00, entry[59:30], 2'b00, entry[29:0]};
+        row    = position[tid] / OUT_BEATS;
+        column = HALO_COLS + 2 * (position[tid] % OUT_BEATS);
+        if (m_axis_tdata != data || m_axis_tuser != entry[61] || m_axis_tlast != entry[60])
+          fail($sformatf("TID %0d row %0d column %0d: got %s %s tuser %0d tlast %0d, expected %s %s tuser %0d tlast %0d",
+                         tid, row, column,
+                         pixel_text(m_axis_tdata[29:0]), pixel_text(m_axis_tdata[61:32]),
+                         m_axis_tuser, m_axis_tlast,
+                         pixel_text(entry[29:0]), pixel_text(entry[59:30]), entry[61], entry[60]));
+        if (m_axis_tdata[31:30] != 2'b00 || m_axis_tdata[63:62] != 2'b00)
+          fail($sformatf("TID %0d row %0d: unused output bits set", tid, row));
+        head[tid] = next_beat[head[tid]];
+        pending[tid]--;
+        outstanding--;
+        received++;
+        received_total++;
+        position[tid] = entry[60] ? 0 : position[tid] + 1;
+        taken[tid]++;
+        if (taken[tid] == STEADY_BEATS + 1) tids_steady++;
+      end
+    end
+
+    // workload window: every pipeline is on output row 12, no stripe has ended
+    if (input_fire) last_progress = cycle;
+    if (!window_open && !window_closed && tids_steady == NUM_PIPES) begin
+      window_open  = 1'b1;
+      window_start = cycle;
+    end
+    if (window_open && input_fire && !s_axis_tuser[2]) begin
+      window_beats++;
+      if (s_axis_tlast) begin
+        window_open   = 1'b0;
+        window_closed = 1'b1;
+        window_end    = cycle;
+      end
+    end
+
+    // watchdog
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: %0d cycles, %0d beats still expected", cycle, outstanding));
+      $finish;
+    end
+    if (cycle - last_progress > STALL_CYCLES) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles, %0d beats still expected",
+                     STALL_CYCLES, outstanding));
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Output ready
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    if (initial_reset && int'(cycle) <= RESET_DELAY) begin
+      m_axis_tready = 1'b0;
+    end else begin
+      case (ready_mode)
+        READY_RANDOM: m_axis_tready = !draw(ready_probability);
+        READY_BURSTS: begin
+          if (ready_count == 0) begin
+            ready_level = !ready_level;
+            ready_count = ready_level ? between(ready_high_min, ready_high_max)
+                                      : between(ready_low_min, ready_low_max);
+          end else begin
+            ready_count--;
+          end
+          m_axis_tready = ready_level;
+        end
+        READY_HOLD: begin
+          if (ready_count == 0) ready_mode = READY_ALWAYS;
+          else ready_count--;
+          m_axis_tready = 1'b0;
+        end
+        default: m_axis_tready = 1'b1;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Input driver
+  // ==========================================================================
+
+  task automatic idle_inputs();
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = {next_random(), next_random(), next_random(), next_random()};
+    s_axis_tuser  = 3'(next_random());
+    s_axis_tid    = TID_BITS'(next_random());
+    s_axis_tlast  = 1'(next_random());
+  endtask
+
+  task automatic send_beat(logic [91:0] word);
+    logic [127:0] noise;
+    bit           at_once;
+    at_once = first_after_reset;
+    first_after_reset = 1'b0;
+    if (!at_once) begin
+      while (draw(stall_probability)) begin
+        idle_inputs();
+        @(negedge clk);
+      end
+    end
+    noise = {next_random(), next_random(), next_random(), next_random()};
+    s_axis_tdata  = {noise[127:102], word[75:38], noise[63:38], word[37:0]};
+    s_axis_tuser  = word[87:85];
+    s_axis_tlast  = word[84];
+    s_axis_tid    = word[83:78];
+    s_axis_tvalid = 1'b1;
+    @(negedge clk);
+    if (at_once && !input_fire)
+      fail("first beat after s_axis_tready rose was not taken at once");
+    while (!input_fire) @(negedge clk);
+    idle_inputs();
+  endtask
+
+  // stripes sent one beat per turn, pixels drawn from a seeded xorshift
+  task automatic send_sweep(logic [75:0] payload);
+    int unsigned count;
+    int unsigned height;
+    int unsigned first_tid;
+    int unsigned state;
+    int unsigned draws [3];
+    logic [91:0] word;
+    count     = int'(payload[7:0]);
+    height    = int'(payload[15:8]);
+    first_tid = int'(payload[21:16]);
+    state     = int'(payload[63:32]);
+    for (int beat = 0; beat < height * BEATS_PER_LINE; beat++) begin
+      for (int stripe = 0; stripe < count; stripe++) begin
+        for (int draw_index = 0; draw_index < 3; draw_index++) begin
+          state ^= state << 13;
+          state ^= state >> 17;
+          state ^= state << 5;
+          draws[draw_index] = state;
+        end
+        word = '0;
+        word[87:85] = {1'b0, beat % BEATS_PER_LINE == 0, beat == 0};
+        word[84]    = (beat == height * BEATS_PER_LINE - 1);
+        word[83:78] = TID_BITS'(first_tid + stripe);
+        word[75:38] = {draws[2][11:6], draws[1]};
+        word[37:0]  = {draws[2][5:0], draws[0]};
+        send_beat(word);
+      end
+    end
+  endtask
+
+  task automatic apply_reset(int length, int phase);
+    idle_inputs();
+    #(period_ns * phase / 256.0);
+    rst_n            = 1'b0;
+    reset_fall_cycle = int'(cycle);
+    reset_length     = length;
+    reset_window     = 1'b1;
+    #(period_ns * length);
+    rst_n = 1'b1;
+    @(negedge clk);
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    while (!s_axis_tready) @(negedge clk);
+    first_after_reset = 1'b1;
+  endtask
+
+  task automatic set_ready(logic [75:0] payload);
+    ready_mode        = payload[3:0];
+    ready_low_min     = int'(payload[19:4]);
+    ready_low_max     = int'(payload[35:20]);
+    ready_high_min    = int'(payload[51:36]);
+    ready_high_max    = int'(payload[67:52]);
+    ready_probability = int'(payload[75:68]);
+    ready_count       = (payload[3:0] == READY_HOLD) ? ready_low_min : 0;
+    ready_level       = 1'b1;
+  endtask
+
+  initial begin : driver
+    int index;
+    int length;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + 1);
+
+    // vectors that depend on the pipeline count come in two versions
+    case (test_name)
+      "random":                        case_name = $sformatf("random_s%0d_p%0d", seed, PIPES_PER_SLICE);
+      "workload", "handover", "errors": case_name = $sformatf("%s_p%0d", test_name, PIPES_PER_SLICE);
+      "heights", "config", "reset":    case_name = test_name;
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    for (int word = 0; word < STIMULUS_WORDS; word++) stimulus[word] = {OP_END, 88'd0};
+    for (int word = 0; word < EXPECTED_WORDS; word++) expected[word] = {KIND_END, 68'd0};
+    $readmemh($sformatf("tests/cases/%s.in.hex", case_name), stimulus);
+    $readmemh($sformatf("tests/cases/%s.out.hex", case_name), expected);
+    for (int tid = 0; tid < 64; tid++) pending[tid] = 0;
+    $display("dof_tb: case %s, period %0.3f ns, %0d pipelines", case_name, period_ns, NUM_PIPES);
+
+    // initial reset, from whatever state the design starts in
+    index = 0;
+    length = RESET_CYCLES;
+    if (stimulus[0][91:88] == OP_RESET) begin
+      length = int'(stimulus[0][15:0]);
+      index = 1;
+    end
+    reset_length = length;
+    idle_inputs();
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    initial_reset = 1'b0;
+
+    // stimulus
+    while (index < STIMULUS_WORDS && stimulus[index][91:88] != OP_END) begin
+      logic [91:0] word;
+      word = stimulus[index];
+      index++;
+      case (word[91:88])
+        OP_BEAT:  send_beat(word);
+        OP_IDLE: begin
+          first_after_reset = 1'b0;
+          repeat (int'(word[31:0])) @(negedge clk);
+        end
+        OP_RESET: apply_reset(int'(word[15:0]), int'(word[23:16]));
+        OP_READY: set_ready(word[75:0]);
+        OP_STALL: stall_probability = int'(word[7:0]);
+        OP_SWEEP: send_sweep(word[75:0]);
+        default: fail($sformatf("bad stimulus word %0d", index - 1));
+      endcase
+    end
+
+    // drain, then nothing more may leave
+    while (outstanding > 0) @(negedge clk);
+    ready_mode = READY_ALWAYS;
+    repeat (FLUSH_CYCLES) @(negedge clk);
+    if (m_axis_tvalid) fail("output still valid after the last expected beat");
+    if (expected_pointer < EXPECTED_WORDS && expected[expected_pointer][71:68] != KIND_END)
+      fail("expected beats of a later epoch were never loaded");
+
+    if (test_name == "workload") begin
+      if (!window_closed)
+        fail("no steady-state window: a stripe ended before every pipeline produced output");
+      else begin
+        $display("dof_tb: window from cycle %0d to %0d, %0d beats taken", window_start,
+                 window_end, window_beats);
+        $display("FIGURE mpix_per_s %0.1f",
+                 2.0 * window_beats * 1000.0 / ((window_end - window_start) * period_ns));
+      end
+    end
+    $display("dof_tb: %0d output beats checked in %0d cycles", received_total, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", case_name, errors);
+    $finish;
+  end
+
+endmodule
