@@ -1,0 +1,38 @@
+# ============================================================================
+# dof_slice.toml
+# Sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/dof_slice.limits.toml"
+design  = "designs/dof_slice.json"
+patience = 3
+
+[files]
+synth = "build/dof_slice/1_synth.v"
+def   = "build/dof_slice/6_final.def"
+gds   = "build/dof_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dof_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dof_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
