@@ -47,8 +47,9 @@ module dof_builder import dof_pkg::*; (
     FEED_DONE
   } feed_t;
 
-  function automatic logic [C-1:0] add3(input logic [C-1:0] x, input logic [C-1:0] y,
-                                        input logic [C-1:0] z);
+  // Carry-save step, then one carry chain
+  function automatic logic [C-1:0] add_three(input logic [C-1:0] x, input logic [C-1:0] y,
+                                             input logic [C-1:0] z);
     logic [C-1:0] sum;
     logic [C-1:0] carry;
     sum   = x ^ y ^ z;
@@ -313,10 +314,10 @@ module dof_builder import dof_pkg::*; (
     end
   end
 
-  assign sum_red   = add3(C'(base_red), C'(pixel[9:0]), queue[0][C-1:0]);
-  assign sum_green = add3(C'(base_green), C'(pixel[19:10]), queue[0][2*C-1:C]);
-  assign sum_blue  = add3(C'(base_blue), C'(pixel[29:20]), queue[0][3*C-1:2*C]);
-  assign sum_depth = D'(add3(C'(base_depth), C'(pixel[37:30]), C'(queue[0][3*C+D-1:3*C])));
+  assign sum_red   = add_three(C'(base_red), C'(pixel[9:0]), queue[0][C-1:0]);
+  assign sum_green = add_three(C'(base_green), C'(pixel[19:10]), queue[0][2*C-1:C]);
+  assign sum_blue  = add_three(C'(base_blue), C'(pixel[29:20]), queue[0][3*C-1:2*C]);
+  assign sum_depth = D'(add_three(C'(base_depth), C'(pixel[37:30]), C'(queue[0][3*C+D-1:3*C])));
 
   assign write_data = {sum_depth, sum_blue, sum_green, sum_red};
 

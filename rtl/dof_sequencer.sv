@@ -40,8 +40,8 @@ module dof_sequencer import dof_pkg::*; #(
   output logic [4:0]  read_height
 );
 
-  localparam int PQ_DEPTH = 4;
-  localparam int EF_DEPTH = 4;
+  localparam int PIXEL_DEPTH = 4;
+  localparam int ENTRY_DEPTH = 4;
   localparam int FIRST_X  = HALO_COLS;
   localparam int LAST_X   = HALO_COLS + OUT_COLS - 1;
 
@@ -50,9 +50,10 @@ module dof_sequencer import dof_pkg::*; #(
   localparam logic [1:0] KIND_OUTER  = 2'd2;
   localparam logic [1:0] KIND_INNER  = 2'd3;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FETCH_FIRST,
     FETCH_WAIT,
+    FETCH_HOLD,
     FETCH_COUNT,
     FETCH_BANDS
   } fetch_t;
@@ -77,8 +78,8 @@ module dof_sequencer import dof_pkg::*; #(
   logic       admit_row_end;
   logic       centre_take;
   logic       box_take;
-  logic       rr_ready;
-  logic [2:0] pq_count;
+  logic       request_ready;
+  logic [2:0] pixel_count;
 
   // A pixel is admitted once every row it can read is written up to its
   // right-most column x+11: row y+11, or row H (the zero row) near the end.
@@ -92,7 +93,7 @@ module dof_sequencer import dof_pkg::*; #(
   assign admit_last_row = (finished && admit_lead == 5'd2) || (zero_row && admit_lead == 5'd1);
   assign admit_row_end  = centre_take && admit_x == 7'(LAST_X);
 
-  assign centre_take = centre_ok && rr_ready;
+  assign centre_take = centre_ok && request_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -126,7 +127,7 @@ module dof_sequencer import dof_pkg::*; #(
       // The candidate changes after an admission, so centre_ok skips a cycle
       centre_ok <= !admit_done
                 && admit_written
-                && pq_count < 3'(PQ_DEPTH)
+                && pixel_count < 3'(PIXEL_DEPTH)
                 && reserved < 4'(RESERVE_LIMIT)
                 && !centre_take;
 
@@ -138,28 +139,30 @@ module dof_sequencer import dof_pkg::*; #(
   // Pixel queue
   // ==========================================================================
 
-  logic [2:0] pq_write;
-  logic [2:0] pq_lookup;
-  logic [2:0] pq_fetch;
-  logic [2:0] pq_head;
-  logic       pq_pop;
+  logic [2:0] pixel_write;
+  logic [2:0] pixel_lookup;
+  logic [2:0] pixel_fetch;
+  logic [2:0] pixel_head;
+  logic       pixel_pop;
   logic       fetch_advance;
 
-  logic [6:0] pq_x            [PQ_DEPTH];
-  logic [4:0] pq_slot         [PQ_DEPTH];
-  logic [3:0] pq_top          [PQ_DEPTH];
-  logic [3:0] pq_bottom       [PQ_DEPTH];
-  logic       pq_first_in_row [PQ_DEPTH];
-  logic       pq_stripe_last  [PQ_DEPTH];
-  logic [3:0] pq_radius       [PQ_DEPTH];
-  logic [8:0] pq_limit        [PQ_DEPTH];
+  logic [6:0] pixel_x            [PIXEL_DEPTH];
+  logic [4:0] pixel_slot         [PIXEL_DEPTH];
+  logic [3:0] pixel_top          [PIXEL_DEPTH];
+  logic [3:0] pixel_bottom       [PIXEL_DEPTH];
+  logic       pixel_first_in_row [PIXEL_DEPTH];
+  logic       pixel_stripe_last  [PIXEL_DEPTH];
+  logic [3:0] pixel_radius       [PIXEL_DEPTH];
+  logic [8:0] pixel_limit        [PIXEL_DEPTH];
 
   logic       lookup_valid;
+  logic       centre_pending;
+  logic [8:0] pending_limit;
   logic [8:0] lookup_limit;
 
-  assign pq_count = pq_write - pq_head;
+  assign pixel_count = pixel_write - pixel_head;
 
-  for (genvar i = 0; i < PQ_DEPTH; i++) begin : g_pixel
+  for (genvar i = 0; i < PIXEL_DEPTH; i++) begin : g_pixel
     logic       admit_clk;
     logic       lookup_clk;
     logic [6:0] x;
@@ -173,14 +176,14 @@ module dof_sequencer import dof_pkg::*; #(
 
     dof_clock_gate u_gate_admit (
       .clk         (clk),
-      .enable      ((centre_take && pq_write[1:0] == 2'(i)) || !rst_n),
+      .enable      ((centre_take && pixel_write[1:0] == 2'(i)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (admit_clk)
     );
 
     dof_clock_gate u_gate_lookup (
       .clk         (clk),
-      .enable      ((lookup_valid && pq_lookup[1:0] == 2'(i)) || !rst_n),
+      .enable      ((lookup_valid && pixel_lookup[1:0] == 2'(i)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (lookup_clk)
     );
@@ -213,35 +216,39 @@ module dof_sequencer import dof_pkg::*; #(
       end
     end
 
-    assign pq_x[i]            = x;
-    assign pq_slot[i]         = slot;
-    assign pq_top[i]          = top;
-    assign pq_bottom[i]       = bottom;
-    assign pq_first_in_row[i] = first_in_row;
-    assign pq_stripe_last[i]  = stripe_last;
-    assign pq_radius[i]       = radius;
-    assign pq_limit[i]        = limit;
+    assign pixel_x[i]            = x;
+    assign pixel_slot[i]         = slot;
+    assign pixel_top[i]          = top;
+    assign pixel_bottom[i]       = bottom;
+    assign pixel_first_in_row[i] = first_in_row;
+    assign pixel_stripe_last[i]  = stripe_last;
+    assign pixel_radius[i]       = radius;
+    assign pixel_limit[i]        = limit;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      pq_write     <= '0;
-      pq_lookup    <= '0;
-      pq_fetch     <= '0;
-      pq_head      <= '0;
-      lookup_valid <= 1'b0;
-      lookup_limit <= '0;
+      pixel_write  <= '0;
+      pixel_lookup <= '0;
+      pixel_fetch  <= '0;
+      pixel_head   <= '0;
+      lookup_valid   <= 1'b0;
+      lookup_limit   <= '0;
+      centre_pending <= 1'b0;
+      pending_limit  <= '0;
     end else begin
       if (centre_take)
-        pq_write <= pq_write + 1'b1;
+        pixel_write <= pixel_write + 1'b1;
       if (lookup_valid)
-        pq_lookup <= pq_lookup + 1'b1;
+        pixel_lookup <= pixel_lookup + 1'b1;
       if (fetch_advance)
-        pq_fetch <= pq_fetch + 1'b1;
-      if (pq_pop)
-        pq_head <= pq_head + 1'b1;
-      lookup_valid <= centre_valid;
-      lookup_limit <= {1'b0, centre_depth} - {1'b0, table_threshold};
+        pixel_fetch <= pixel_fetch + 1'b1;
+      if (pixel_pop)
+        pixel_head <= pixel_head + 1'b1;
+      centre_pending <= centre_valid;
+      pending_limit  <= {1'b0, centre_depth} - {1'b0, table_threshold};
+      lookup_valid   <= centre_pending;
+      lookup_limit   <= pending_limit;
     end
   end
 
@@ -255,20 +262,23 @@ module dof_sequencer import dof_pkg::*; #(
   logic       request_valid;
   logic       request_first;
   logic       request_last;
+  logic       transit_valid;
+  logic       transit_first;
+  logic       transit_last;
   logic       arrival_valid;
   logic       arrival_first;
   logic       arrival_last;
-  logic [2:0] ef_count;
+  logic [2:0] entry_count;
   logic       fetch_credit;
   logic       fetch_ready;
-  logic       ef_push;
-  logic       ef_pop;
-  logic       ef_entry_last;
+  logic       entry_push;
+  logic       entry_pop;
+  logic       arrival_entry_last;
 
-  // Room for the request about to be made, counting the one presented to the
-  // tables now and the one arriving now
-  assign fetch_credit = ef_count + 3'(arrival_valid) + 3'(request_valid) < 3'(EF_DEPTH);
-  assign fetch_ready  = pq_lookup != pq_fetch;
+  // Room for the request about to be made, counting the two inside the
+  // tables and the one arriving now
+  assign fetch_credit = entry_count + 3'(arrival_valid) + 3'(transit_valid) + 3'(request_valid) < 3'(ENTRY_DEPTH);
+  assign fetch_ready  = pixel_lookup != pixel_fetch;
 
   assign fetch_advance = (fetch_state == FETCH_COUNT && table_kernel_entry[11:8] == '0)
                       || (fetch_state == FETCH_BANDS && fetch_credit && fetch_index + 1'b1 == fetch_bands);
@@ -283,6 +293,9 @@ module dof_sequencer import dof_pkg::*; #(
       request_last        <= 1'b0;
       table_kernel_radius <= '0;
       table_kernel_index  <= '0;
+      transit_valid       <= 1'b0;
+      transit_first       <= 1'b0;
+      transit_last        <= 1'b0;
       arrival_valid       <= 1'b0;
       arrival_first       <= 1'b0;
       arrival_last        <= 1'b0;
@@ -294,11 +307,13 @@ module dof_sequencer import dof_pkg::*; #(
             request_valid       <= 1'b1;
             request_first       <= 1'b1;
             request_last        <= 1'b0;
-            table_kernel_radius <= pq_radius[pq_fetch[1:0]];
+            table_kernel_radius <= pixel_radius[pixel_fetch[1:0]];
             table_kernel_index  <= '0;
             fetch_state         <= FETCH_WAIT;
           end
         FETCH_WAIT:
+          fetch_state <= FETCH_HOLD;
+        FETCH_HOLD:
           fetch_state <= FETCH_COUNT;
         FETCH_COUNT: begin
           fetch_bands <= table_kernel_entry[11:8];
@@ -316,9 +331,12 @@ module dof_sequencer import dof_pkg::*; #(
               fetch_state <= FETCH_FIRST;
           end
       endcase
-      arrival_valid <= request_valid;
-      arrival_first <= request_first;
-      arrival_last  <= request_last;
+      transit_valid <= request_valid;
+      transit_first <= request_first;
+      transit_last  <= request_last;
+      arrival_valid <= transit_valid;
+      arrival_first <= transit_first;
+      arrival_last  <= transit_last;
     end
   end
 
@@ -326,16 +344,16 @@ module dof_sequencer import dof_pkg::*; #(
   // Entry FIFO
   // ==========================================================================
 
-  logic [15:0] ef_entry [EF_DEPTH];
-  logic        ef_first [EF_DEPTH];
-  logic        ef_last  [EF_DEPTH];
-  logic [1:0]  ef_write;
-  logic [1:0]  ef_read;
+  logic [15:0] entry_word  [ENTRY_DEPTH];
+  logic        entry_first [ENTRY_DEPTH];
+  logic        entry_last  [ENTRY_DEPTH];
+  logic [1:0]  entry_write;
+  logic [1:0]  entry_read;
 
-  assign ef_push       = arrival_valid;
-  assign ef_entry_last = arrival_first ? table_kernel_entry[11:8] == '0 : arrival_last;
+  assign entry_push         = arrival_valid;
+  assign arrival_entry_last = arrival_first ? table_kernel_entry[11:8] == '0 : arrival_last;
 
-  for (genvar i = 0; i < EF_DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRY_DEPTH; i++) begin : g_entry
     logic        entry_clk;
     logic [15:0] entry;
     logic        first;
@@ -343,7 +361,7 @@ module dof_sequencer import dof_pkg::*; #(
 
     dof_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((ef_push && ef_write == 2'(i)) || !rst_n),
+      .enable      ((entry_push && entry_write == 2'(i)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -356,26 +374,26 @@ module dof_sequencer import dof_pkg::*; #(
       end else begin
         entry <= table_kernel_entry;
         first <= arrival_first;
-        last  <= ef_entry_last;
+        last  <= arrival_entry_last;
       end
     end
 
-    assign ef_entry[i] = entry;
-    assign ef_first[i] = first;
-    assign ef_last[i]  = last;
+    assign entry_word[i]  = entry;
+    assign entry_first[i] = first;
+    assign entry_last[i]  = last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      ef_write <= '0;
-      ef_read  <= '0;
-      ef_count <= '0;
+      entry_write <= '0;
+      entry_read  <= '0;
+      entry_count <= '0;
     end else begin
-      if (ef_push)
-        ef_write <= ef_write + 1'b1;
-      if (ef_pop)
-        ef_read <= ef_read + 1'b1;
-      ef_count <= ef_count + 3'(ef_push) - 3'(ef_pop);
+      if (entry_push)
+        entry_write <= entry_write + 1'b1;
+      if (entry_pop)
+        entry_read <= entry_read + 1'b1;
+      entry_count <= entry_count + 3'(entry_push) - 3'(entry_pop);
     end
   end
 
@@ -392,7 +410,7 @@ module dof_sequencer import dof_pkg::*; #(
   logic        head_inner;
   logic [3:0]  half_width;
   logic [3:0]  half_height;
-  logic [1:0]  pq_index;
+  logic [1:0]  pixel_index;
   logic [6:0]  head_x;
   logic [3:0]  head_top;
   logic [3:0]  head_bottom;
@@ -417,22 +435,22 @@ module dof_sequencer import dof_pkg::*; #(
   logic [3:0]  box_up;
   logic        box_top_zero;
 
-  assign head_entry = ef_entry[ef_read];
-  assign head_first = ef_first[ef_read];
-  assign head_last  = ef_last[ef_read];
+  assign head_entry = entry_word[entry_read];
+  assign head_first = entry_first[entry_read];
+  assign head_last  = entry_last[entry_read];
   assign head_inner = !head_first && box_phase;
 
-  assign box_load = (!box_valid || box_take) && ef_count != '0;
-  assign ef_pop   = box_load && (head_first || head_inner);
-  assign pq_pop   = ef_pop && head_last;
+  assign box_load  = (!box_valid || box_take) && entry_count != '0;
+  assign entry_pop = box_load && (head_first || head_inner);
+  assign pixel_pop = entry_pop && head_last;
 
   assign half_width  = head_inner ? head_entry[11:8] : head_entry[3:0];
   assign half_height = head_inner ? head_entry[15:12] : head_entry[7:4];
 
-  assign pq_index    = pq_head[1:0];
-  assign head_x      = pq_x[pq_index];
-  assign head_top    = pq_top[pq_index];
-  assign head_bottom = pq_bottom[pq_index];
+  assign pixel_index = pixel_head[1:0];
+  assign head_x      = pixel_x[pixel_index];
+  assign head_top    = pixel_top[pixel_index];
+  assign head_bottom = pixel_bottom[pixel_index];
 
   // Clipping: a top corner above row -1 reads zero, and a bottom corner past
   // row H-1 moves to row H-1 or H, whichever keeps one corner in each bank.
@@ -489,16 +507,16 @@ module dof_sequencer import dof_pkg::*; #(
     end else begin
       box_kind         <= head_first ? KIND_BOX : head_inner ? KIND_INNER : KIND_OUTER;
       box_pixel_last   <= head_last && (head_first || head_inner);
-      box_first_in_row <= pq_first_in_row[pq_index];
-      box_stripe_last  <= pq_stripe_last[pq_index];
-      box_limit        <= pq_limit[pq_index];
+      box_first_in_row <= pixel_first_in_row[pixel_index];
+      box_stripe_last  <= pixel_stripe_last[pixel_index];
+      box_limit        <= pixel_limit[pixel_index];
       box_width        <= {half_width, 1'b1};
       box_below        <= clip_bottom ? head_bottom : half_height;
       box_above        <= clip_top ? head_top : half_height;
       box_right        <= head_x + 7'(half_width);
       box_left         <= 6'((head_x - 7'(half_width) - 7'd1) >> 1);
       box_left_zero    <= head_x == 7'(half_width);
-      box_slot         <= pq_slot[pq_index];
+      box_slot         <= pixel_slot[pixel_index];
       box_down         <= bottom_rows;
       box_up           <= half_height + 1'b1;
       box_top_zero     <= clip_top;
@@ -545,6 +563,8 @@ module dof_sequencer import dof_pkg::*; #(
   assign bottom_parity = slot_bottom[0];
   assign right_parity  = column_right[0];
 
+  // Request fields, low to high: read enables, zero flags, macros and
+  // addresses of banks 0 to 3, then kind, marks, negate, limit and size.
   // Bank j holds row parity j[1] and column parity j[0]. The two top corners
   // take the row parity opposite the bottom one even when they read as zero.
   always_comb begin
@@ -579,9 +599,9 @@ module dof_sequencer import dof_pkg::*; #(
   // Request register and skid
   // ==========================================================================
 
-  // The skid keeps write_go out of the admission and box paths: upstream
-  // sees only whether the skid is free.
-  logic        up_valid;
+  // The skid keeps write_go out of the admission and box paths, which see
+  // only whether the skid is free.
+  logic        offer_valid;
   logic        main_valid;
   logic        skid_valid;
   logic [72:0] main_request;
@@ -591,11 +611,11 @@ module dof_sequencer import dof_pkg::*; #(
   logic        skid_clk;
   logic        done_pixel;
 
-  assign rr_ready  = !skid_valid;
-  assign box_take  = !centre_ok && box_valid && rr_ready;
-  assign up_valid  = centre_take || box_take;
-  assign read_go   = main_valid && !write_go;
-  assign main_load = (!main_valid || read_go) && (skid_valid || up_valid);
+  assign request_ready = !skid_valid;
+  assign box_take      = !centre_ok && box_valid && request_ready;
+  assign offer_valid   = centre_take || box_take;
+  assign read_go       = main_valid && !write_go;
+  assign main_load     = (!main_valid || read_go) && (skid_valid || offer_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -603,9 +623,9 @@ module dof_sequencer import dof_pkg::*; #(
       skid_valid <= 1'b0;
     end else begin
       if (!main_valid || read_go) begin
-        main_valid <= skid_valid || up_valid;
+        main_valid <= skid_valid || offer_valid;
         skid_valid <= 1'b0;
-      end else if (up_valid) begin
+      end else if (offer_valid) begin
         skid_valid <= 1'b1;
       end
     end
@@ -620,7 +640,7 @@ module dof_sequencer import dof_pkg::*; #(
 
   dof_clock_gate u_gate_skid (
     .clk         (clk),
-    .enable      ((up_valid && main_valid && !read_go) || !rst_n),
+    .enable      ((offer_valid && main_valid && !read_go) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );

@@ -37,7 +37,7 @@ module dof_tables import dof_pkg::*; (
   logic [15:0] write_value;
 
   logic [3:0]  radius_word    [SETS][DEPTHS];
-  logic [15:0] kernel_word    [SETS][16][16];
+  logic [15:0] kernel_word    [SETS][KERNEL_SIZE][KERNEL_SIZE];
   logic [7:0]  threshold_word [SETS];
 
   // ----------------------------------------------------------------------------
@@ -103,31 +103,26 @@ module dof_tables import dof_pkg::*; (
       assign radius_word[s][d] = word_q;
     end
 
-    // kernel entries, entry 0 keeps no upper field and radii or indexes
-    // of 12 to 15 read as zero
-    for (genvar r = 0; r < 16; r++) begin : g_kernel
-      for (genvar k = 0; k < 16; k++) begin : g_entry
+    // kernel entries, entry 0 keeps no upper field
+    for (genvar r = 0; r < KERNEL_SIZE; r++) begin : g_kernel
+      for (genvar k = 0; k < KERNEL_SIZE; k++) begin : g_entry
         localparam int STORED_BITS = (k == 0) ? 12 : 16;
 
-        if ((r >= KERNEL_SIZE) || (k >= KERNEL_SIZE)) begin : g_none
-          assign kernel_word[s][r][k] = '0;
-        end else begin : g_word
-          logic                   word_clk;
-          logic [STORED_BITS-1:0] word_q;
+        logic                   word_clk;
+        logic [STORED_BITS-1:0] word_q;
 
-          dof_clock_gate u_gate (
-            .clk         (clk),
-            .enable      ((set_write & kernel_write_q & (address_q == 8'(16 * r + k))) | !rst_n),
-            .test_enable (scan_en),
-            .gated_clk   (word_clk)
-          );
+        dof_clock_gate u_gate (
+          .clk         (clk),
+          .enable      ((set_write & kernel_write_q & (address_q == 8'(16 * r + k))) | !rst_n),
+          .test_enable (scan_en),
+          .gated_clk   (word_clk)
+        );
 
-          always_ff @(posedge word_clk) begin
-            word_q <= write_value[STORED_BITS-1:0];
-          end
-
-          assign kernel_word[s][r][k] = 16'(word_q);
+        always_ff @(posedge word_clk) begin
+          word_q <= write_value[STORED_BITS-1:0];
         end
+
+        assign kernel_word[s][r][k] = 16'(word_q);
       end
     end
 
@@ -154,27 +149,56 @@ module dof_tables import dof_pkg::*; (
   // Read ports
   // ----------------------------------------------------------------------------
 
-  // A read takes two cycles: the request is registered here, beside the
-  // tables, and the 512:1 and 288:1 selects get a cycle of their own.
+  // A read takes two cycles. The request is registered here, beside the
+  // tables, already decoded to one-hot fields, so the second cycle holds
+  // only the AND-OR trees of the 512:1 and 288:1 selects.
   for (genvar p = 0; p < PIPES_PER_SLICE; p++) begin : g_read
 
-    logic        set_q;
-    logic [7:0]  depth_q;
-    logic [3:0]  radius_q;
-    logic [3:0]  index_q;
-    logic [3:0]  radius_read_q;
-    logic [15:0] entry_read_q;
+    logic [SETS-1:0]        request_set;
+    logic [15:0]            request_depth_high;
+    logic [15:0]            request_depth_low;
+    logic [KERNEL_SIZE-1:0] request_radius;
+    logic [KERNEL_SIZE-1:0] request_index;
+    logic [3:0]             radius_read;
+    logic [15:0]            entry_read;
+    logic [3:0]             radius_read_q;
+    logic [15:0]            entry_read_q;
 
     always_ff @(posedge clk) begin
-      set_q         <= read_set[p];
-      depth_q       <= read_depth[p*8 +: 8];
-      radius_q      <= read_kernel_radius[p*4 +: 4];
-      index_q       <= read_kernel_index[p*4 +: 4];
+      for (int i = 0; i < SETS; i++) begin
+        request_set[i] <= (read_set[p] == 1'(i));
+      end
+      for (int i = 0; i < 16; i++) begin
+        request_depth_high[i] <= (read_depth[p*8+4 +: 4] == 4'(i));
+        request_depth_low[i]  <= (read_depth[p*8 +: 4] == 4'(i));
+      end
+      // radius or index 12 to 15 selects nothing and reads zero
+      for (int i = 0; i < KERNEL_SIZE; i++) begin
+        request_radius[i] <= (read_kernel_radius[p*4 +: 4] == 4'(i));
+        request_index[i]  <= (read_kernel_index[p*4 +: 4] == 4'(i));
+      end
+    end
+
+    always_comb begin
+      radius_read = '0;
+      entry_read  = '0;
+      for (int s = 0; s < SETS; s++) begin
+        for (int high = 0; high < 16; high++) begin
+          for (int low = 0; low < 16; low++) begin
+            radius_read = radius_read | (radius_word[s][16*high+low] & {4{request_set[s] & request_depth_high[high] & request_depth_low[low]}});
+          end
+        end
+        for (int r = 0; r < KERNEL_SIZE; r++) begin
+          for (int k = 0; k < KERNEL_SIZE; k++) begin
+            entry_read = entry_read | (kernel_word[s][r][k] & {16{request_set[s] & request_radius[r] & request_index[k]}});
+          end
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
-      radius_read_q <= radius_word[set_q][depth_q];
-      entry_read_q  <= kernel_word[set_q][radius_q][index_q];
+      radius_read_q <= radius_read;
+      entry_read_q  <= entry_read;
     end
 
     assign read_radius[p*4 +: 4]         = radius_read_q;
