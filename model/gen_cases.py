@@ -534,7 +534,7 @@ def case_config(rng):
         stream.append(beat)
         if index == 100:
             stream.append(late_a[1].pop(0))
-        if index % 7 == 3 and len(head) and frame_a[index % 3][1]:
+        if index % 7 == 3 and frame_a[index % 3][1]:
             stream.append(frame_a[index % 3][1].pop(0))
     sender.sources = [(tid, beats) for tid, beats in frame_a if beats]
 
@@ -627,10 +627,8 @@ def case_reset(rng):
     """Minimum-length resets in mid-traffic, and traffic right after them."""
     stream = [reset(3, 0), stall(8), ready(READY_RANDOM, probability=40)]
     tid = 0
+    stream += packet(random_tables(rng, max_bands=3, depths=40), rng)
     for segment in range(5):
-        if segment % 2 == 0:
-            words = random_tables(rng, max_bands=3, depths=40)
-            stream += packet(words, rng)
         sender = Sender(rng, 6)
         for _ in range(3):
             sender.add_stripe(tid, stripe(rng, tid, rng.randint(1, 3)))
@@ -652,6 +650,9 @@ def case_reset(rng):
         stream += items
         stream.append(idle(rng.randint(0, 40)))
         stream.append(reset(3, rng.randint(0, 127)))
+
+        # after odd segments a packet comes first, after even ones a stripe on
+        # the reset tables
         if segment % 2:
             stream += packet(random_tables(rng, max_bands=3, depths=40), rng)
     sender = Sender(rng, 6)
