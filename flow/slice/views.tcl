@@ -1,0 +1,51 @@
+# ============================================================================
+# views.tcl
+# Early abstract and timing views of the placed slice
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_kit
+read_db $build_dir/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Constraints without port drivers
+# ----------------------------------------------------------------------------
+
+# The timing model would count the driving cell into every arc from a port,
+# so the views are written from a copy of the constraints without it.
+set source [open $sdc_file]
+set copy   [open $view_dir/dof_slice_views.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+
+read_sdc $view_dir/dof_slice_views.sdc
+source $platform_dir/setRC.tcl
+run_hook views
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set corner_name [string tolower $corner]
+write_timing_model -library_name dof_slice_$corner_name $view_dir/dof_slice_$corner_name.lib
+# The reserved M6 bands are the top's tracks, so their blockages are left
+# out of the abstract, which then blocks only the slice's own M6 shapes.
+if {$corner eq "SS"} {
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef $view_dir/dof_slice.lef
+}
