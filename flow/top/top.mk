@@ -1,0 +1,67 @@
+# ============================================================================
+# top.mk
+# Top level layout through placement
+# ============================================================================
+
+.PHONY: floorplan-top place-top irdrop-top layout-top
+
+TOP_FLOW := flow/top/settings.tcl flow/top/scan.tcl $(wildcard tools/hooks/*.tcl)
+TOP_SDC  := constraints/dof_top_func.sdc
+
+# ----------------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------------
+
+# The placed slice's views, once written. Until then a stand-in abstract of
+# the planned outline and ports lets the top be floorplanned.
+ifneq ($(wildcard $(SLICE)/views/dof_slice.lef),)
+TOP_SLICE_LEF := $(SLICE)/views/dof_slice.lef
+TOP_SLICE_LIB := $(SLICE)/views/dof_slice_ss.lib
+else
+TOP_SLICE_LEF := $(TOP)/provisional/dof_slice.lef
+TOP_SLICE_LIB := $(TOP)/provisional/dof_slice_SS.lib
+endif
+
+$(TOP)/provisional.sha: flow/top/provisional.tcl flow/top/settings.tcl FORCE
+	$(call record_inputs,)
+
+$(TOP)/provisional/dof_slice.lef $(TOP)/provisional/dof_slice_SS.lib &: $(TOP)/provisional.sha
+	TOP_BUILD=$(TOP) tclsh flow/top/provisional.tcl
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+TOP_ENV = TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP)/1_synth.v TOP_SDC=$(TOP_SDC) \
+          SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) PERIOD=$(PERIOD)
+
+# The top runs on four threads beside the slice's runs
+$(TOP)/2_floorplan.odb $(TOP)/3_place.odb $(TOP)/reports/3_place_irdrop.rpt: THREADS := 4
+
+$(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_FLOW) \
+                        flow/top/floorplan.tcl flow/top/slices.tcl flow/top/pins.tcl flow/top/pdn.tcl FORCE
+	$(call record_inputs,PERIOD=$(PERIOD) $(LIB_FILES_SS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
+	$(TOP_ENV) $(PNR_RUN) flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
+
+$(TOP)/3_place.sha: $(TOP)/2_floorplan.odb $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_FLOW) \
+                    flow/top/place.tcl FORCE
+	$(call record_inputs,PERIOD=$(PERIOD) $(LIB_FILES_SS))
+
+$(TOP)/3_place.odb: $(TOP)/3_place.sha
+	$(TOP_ENV) $(PNR_RUN) flow/top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+
+$(TOP)/irdrop.sha: $(TOP)/3_place.odb $(TOP_FLOW) flow/top/irdrop.tcl FORCE
+	$(call record_inputs,PERIOD=$(PERIOD))
+
+$(TOP)/reports/3_place_irdrop.rpt: $(TOP)/irdrop.sha
+	$(TOP_ENV) $(PNR_RUN) flow/top/irdrop.tcl 2>&1 | tee $(TOP)/logs/3_place_irdrop.log
+
+floorplan-top: $(TOP)/2_floorplan.odb
+
+place-top: $(TOP)/3_place.odb
+
+irdrop-top: $(TOP)/reports/3_place_irdrop.rpt
+
+layout-top: place-top irdrop-top
