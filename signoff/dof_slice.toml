@@ -16,6 +16,19 @@ gds   = "build/dof_slice/6_final.gds"
 name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+# Every slice port is registered within its edge, so the slice keeps a quarter
+# of the period on each side and leaves the top three quarters for its wires.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 75]
+output_pct = [0, 75]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

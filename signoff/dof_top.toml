@@ -19,7 +19,16 @@ name = "fakeram_256x128"
 name = "dof_slice"
 lef  = "build/dof_slice/views/dof_slice.lef"
 gds  = "build/dof_slice/6_final.gds"
-lib  = { slow = "build/dof_slice/views/dof_slice_SS.lib", fast = "build/dof_slice/views/dof_slice_FF.lib", typical = "build/dof_slice/views/dof_slice_TT.lib" }
+lib  = { slow = "build/dof_slice/views/dof_slice_ss.lib", fast = "build/dof_slice/views/dof_slice_ff.lib", typical = "build/dof_slice/views/dof_slice_tt.lib" }
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 # ----------------------------------------------------------------------------
 # Modes
