@@ -152,3 +152,69 @@ $(SLICE)/views/dof_slice_ff.lib: $(SLICE)/views.sha
 	CORNER=FF PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_ff.log
 
 FORCE:
+
+-include flow/top/top.mk
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-fault check-flow-slack early ci
+
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+
+check-floorplan: $(SLICE)/2_floorplan.odb $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py -- dof_slice $(SLICE)/2_floorplan.def --stage floorplan
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py -- dof_slice $(SLICE)/3_place.def --stage place
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py -- dof_top $(TOP)/3_place.def --stage place \
+	  --lef $(SLICE)/views/dof_slice.lef
+
+# A north-row macro turned to S must fail the check.
+check-floorplan-fault: $(SLICE)/2_floorplan.odb
+	mkdir -p build/faults
+	sed -E '0,/fakeram_256x128 \+ FIXED \( ([0-9]+) ([0-9]+) \) FN ;/s//fakeram_256x128 + FIXED ( \1 \2 ) S ;/' \
+	  $(SLICE)/2_floorplan.def > build/faults/turned_macro.def
+	! cmp -s $(SLICE)/2_floorplan.def build/faults/turned_macro.def
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py -- dof_slice build/faults/turned_macro.def \
+	     --stage floorplan > build/faults/turned_macro.log 2>&1; then \
+	  echo "check-floorplan passed a turned macro"; exit 1; \
+	fi
+	grep -q "^FAIL  macro rows and orientation" build/faults/turned_macro.log
+
+check-flow-slack: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	python3 scripts/check_flow_slack.py dof_slice $(SLICE)/reports/3_place.rpt
+	python3 scripts/check_flow_slack.py dof_top $(TOP)/reports/3_place.rpt
+
+# Constraints, exceptions and taps of each placed level, in every mode and corner
+early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	signoff run signoff/dof_slice.toml --early $(SLICE)/3_place.def --out build/signoff/ci-dof_slice-early
+	signoff run signoff/dof_top.toml --early $(TOP)/3_place.def --out build/signoff/ci-dof_top-early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The slice views must exist before the top's make file is read, so the top
+# runs in a make of its own.
+ci:
+	signoff lock
+	signoff run signoff/dof_top.toml --only lock,design,bench,mutants --out build/signoff/ci-dof_top-function
+	signoff run signoff/dof_slice.toml --only lock,design,bench --out build/signoff/ci-dof_slice-function
+	$(MAKE) layout-slice views-slice
+	$(MAKE) layout-top
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-fault check-flow-slack
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+pictures: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	mkdir -p build/pictures
+	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(SLICE)/3_place.def build/pictures/dof_slice_place.csv
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_slice_place.csv doc/images/dof_slice_place.png
+	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(TOP)/3_place.def build/pictures/dof_top_place.csv \
+	  --lef $(SLICE)/views/dof_slice.lef
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_top_place.csv doc/images/dof_top_place.png

@@ -65,8 +65,9 @@ engine: interface.
        150 um of wire and a 20-bit adder into the next macro in one cycle,
        about 655 of the 675 ps at B0.
      - serious
-     - The builder reads the entry two columns ahead into a two-entry queue,
-       from a bank that is not being written.
+     - The builder reads the entry above ahead of use into a queue, from a
+       bank that is not being written (five columns ahead, because every
+       macro input is registered).
      - placed timing of the slice at the B0 period, with no macro-to-macro
        path
    * - 6

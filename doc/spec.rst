@@ -255,12 +255,14 @@ H-11, the first that is clipped at the bottom.
 Entry above
 -----------
 
-In write cycles the builder reads the entry two columns ahead, S(c+2, y-1), into
-a two-entry queue. That entry has the other row parity, so it does not lie in the
-bank being written, and it is registered a cycle before use. No path runs from a
-macro through the adders into a macro in one cycle. Columns 0 and 1 of a row
-take their entries above from registers that hold the builder's first two writes
-of the previous row.
+In write cycles the builder reads the entry five columns ahead, S(c+5, y-1), into
+a five-entry queue. Every macro input is registered, so a read takes four cycles
+to reach the queue, and back-to-back writes need a lead of at least four
+columns. The lead is odd, so the entry read has the other column parity and the
+other row parity than the one written, and never lies in the bank being written.
+No path runs from a macro through the adders into a macro in one cycle. The
+reads that run past the end of a row wrap to the first five columns of the next
+row, so those columns need no registers of their own.
 
 Top logic
 =========

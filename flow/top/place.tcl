@@ -211,3 +211,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 report_worst_slack -max
 report_tns
 report_design_area
+
+set summary [open $build_dir/reports/3_place.rpt w]
+puts $summary [format "%-32s %10.1f ps" "Worst setup slack, flow period" [worst_slack -max]]
+puts $summary [format "%-32s %10.1f ps" "Total negative slack" [total_negative_slack -max]]
+close $summary
