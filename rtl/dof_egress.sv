@@ -50,7 +50,7 @@ module dof_egress import dof_pkg::*; (
   logic [SLICE_BITS-1:0]           last_slice;
   logic [BEAT_BITS-1:0]            selected;
   logic                            load;
-  logic                            output_clk;
+  logic                            output_ready;
   logic [OUT_DATA_BITS-1:0]        beat_data;
 
   // ----------------------------------------------------------------------------
@@ -114,7 +114,9 @@ module dof_egress import dof_pkg::*; (
     end
   end
 
-  assign load = (|not_empty) & (!m_axis_tvalid | m_axis_tready);
+  // The output stage is a skid buffer, so m_axis_tready reaches no further
+  // than its two registers and the FIFOs pop on its registered ready.
+  assign load = (|not_empty) & output_ready;
   assign pop  = grant & {NUM_SLICES{load}};
 
   always_ff @(posedge clk) begin
@@ -130,36 +132,23 @@ module dof_egress import dof_pkg::*; (
   end
 
   // ----------------------------------------------------------------------------
-  // Output register
+  // Output stage
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n | !port_rst_n) begin
-      m_axis_tvalid <= 1'b0;
-    end else if (load) begin
-      m_axis_tvalid <= 1'b1;
-    end else if (m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
-    end
-  end
-
-  dof_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (load | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
+  dof_skid #(
+    .WIDTH (BEAT_BITS)
+  ) u_output_skid (
+    .clk       (clk),
+    .rst_n     (port_rst_n),
+    .scan_en   (scan_en),
+    .enable    (1'b1),
+    .in_valid  (load),
+    .in_ready  (output_ready),
+    .in_data   (selected),
+    .out_valid (m_axis_tvalid),
+    .out_ready (m_axis_tready),
+    .out_data  ({m_axis_tlast, m_axis_tuser, m_axis_tid, beat_data})
   );
-
-  always_ff @(posedge output_clk) begin
-    if (!rst_n) begin
-      m_axis_tlast <= 1'b0;
-      m_axis_tuser <= 1'b0;
-      m_axis_tid   <= '0;
-      beat_data    <= '0;
-    end else begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tid, beat_data} <= selected;
-    end
-  end
 
   assign m_axis_tdata = {2'b00, beat_data[2*OUT_PIXEL_BITS-1:OUT_PIXEL_BITS], 2'b00, beat_data[OUT_PIXEL_BITS-1:0]};
 

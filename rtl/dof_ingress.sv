@@ -129,7 +129,7 @@ module dof_ingress import dof_pkg::*; (
   logic [NUM_PIPES-1:0] lowest_free;
   logic                 any_free;
   logic                 any_draining;
-  logic [1:0]           set_in_use;
+  logic                 other_set_busy;
   logic                 current_set;
   logic                 in_packet;
 
@@ -168,9 +168,17 @@ module dof_ingress import dof_pkg::*; (
   logic [NUM_PIPES-1:0]    take;
   logic [NUM_PIPES-1:0]    close;
 
+  logic [NUM_PIPES-1:0] held_base;
+  logic [NUM_PIPES-1:0] draining_base;
+  logic [NUM_PIPES-1:0] first_free;
+  logic [NUM_PIPES-1:0] second_free;
+  logic                 take_any;
+  logic                 close_any;
   logic [NUM_PIPES-1:0] held_next;
   logic [NUM_PIPES-1:0] draining_next;
   logic [NUM_PIPES-1:0] set_next;
+  logic                 current_next;
+  logic [1:0]           set_busy_next;
 
   tid_state_t              look_state;
   logic [PIPE_ID_BITS-1:0] look_pipe;
@@ -217,29 +225,47 @@ module dof_ingress import dof_pkg::*; (
     end
   end
 
-  // pipeline entries
-  assign held_next     = (pipe_held & ~release_q) | take;
-  assign draining_next = (pipe_draining & ~release_q) | close | (take & {NUM_PIPES{decide_last}});
+  // Pipeline entries. The next lowest free pipeline is found from this
+  // cycle's releases alone, ahead of the decision, and a take only picks
+  // between the first and the second free pipeline.
+  assign held_base     = pipe_held & ~release_q;
+  assign draining_base = pipe_draining & ~release_q;
+  assign first_free    = lowest_one(~held_base);
+  assign second_free   = lowest_one(~held_base & ~first_free);
+  assign take_any      = decide_advance & assign_pipe;
+  assign close_any     = decide_advance & !decide_cfg & decide_last & (decide_state == TID_OPEN);
+
+  assign held_next     = held_base | take;
+  assign draining_next = draining_base | close | (take & {NUM_PIPES{decide_last}});
   assign set_next      = (pipe_set & ~take) | (take & {NUM_PIPES{current_set}});
+  assign current_next  = current_set ^ (decide_advance & decide_cfg & decide_last);
+
+  // A packet waits only for draining stripes of the set it writes. An open
+  // stripe there is a sender error, and waiting for it would hang the input.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      set_busy_next[s] = |((draining_base | close) & ((s == 0) ? ~pipe_set : pipe_set))
+                       | (take_any & decide_last & (current_set == 1'(s)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pipe_held     <= '0;
-      pipe_draining <= '0;
-      pipe_set      <= '0;
-      lowest_free   <= NUM_PIPES'(1);
-      any_free      <= 1'b1;
-      any_draining  <= 1'b0;
-      set_in_use    <= '0;
+      pipe_held      <= '0;
+      pipe_draining  <= '0;
+      pipe_set       <= '0;
+      lowest_free    <= NUM_PIPES'(1);
+      any_free       <= 1'b1;
+      any_draining   <= 1'b0;
+      other_set_busy <= 1'b0;
     end else begin
-      pipe_held     <= held_next;
-      pipe_draining <= draining_next;
-      pipe_set      <= set_next;
-      lowest_free   <= lowest_one(~held_next);
-      any_free      <= ~&held_next;
-      any_draining  <= |(held_next & draining_next);
-      set_in_use[0] <= |(held_next & ~set_next);
-      set_in_use[1] <= |(held_next & set_next);
+      pipe_held      <= held_next;
+      pipe_draining  <= draining_next;
+      pipe_set       <= set_next;
+      lowest_free    <= (take_any & (first_free == lowest_free)) ? second_free : first_free;
+      any_free       <= take_any ? |(~held_base & ~lowest_free) : |(~held_base);
+      any_draining   <= |(held_base & draining_base) | close_any | (take_any & decide_last);
+      other_set_busy <= set_busy_next[!current_next];
     end
   end
 
@@ -283,7 +309,7 @@ module dof_ingress import dof_pkg::*; (
   assign {decide_tid, decide_first, decide_cfg, decide_last, decide_data} = decide_beat;
 
   // outcome of the beat
-  assign cfg_wait    = decide_cfg & !in_packet & set_in_use[!current_set];
+  assign cfg_wait    = decide_cfg & !in_packet & other_set_busy;
   assign start       = !decide_cfg & decide_first & (decide_state == TID_FREE);
   assign assign_pipe = start & any_free;
   assign start_wait  = start & !any_free & any_draining;
@@ -295,8 +321,8 @@ module dof_ingress import dof_pkg::*; (
 
   // table updates
   assign assigned_pipe = assign_pipe ? encode(lowest_free) : decide_pipe;
-  assign take          = (decide_advance & assign_pipe) ? lowest_free : '0;
-  assign close         = (decide_advance & !decide_cfg & decide_last & (decide_state == TID_OPEN)) ? decode(decide_pipe) : '0;
+  assign take          = take_any ? lowest_free : '0;
+  assign close         = close_any ? decode(decide_pipe) : '0;
 
   always_comb begin
     tid_write       = 1'b0;

@@ -31,7 +31,6 @@ module dof_skid #(
   logic in_fire;
   logic out_fire;
   logic main_open;
-  logic main_from_input;
   logic main_from_spare;
   logic spare_load;
   logic spare_valid_next;
@@ -48,7 +47,6 @@ module dof_skid #(
   assign out_fire        = main_valid & out_ready;
   assign main_open       = !main_valid | out_fire;
   assign main_from_spare = spare_valid & main_open;
-  assign main_from_input = in_fire & main_open;
   assign spare_load      = in_fire & !main_open;
 
   assign spare_valid_next = spare_valid ? !main_open : spare_load;
@@ -71,8 +69,11 @@ module dof_skid #(
 
   if (GATED) begin : g_gated
 
+    logic main_from_input;
     logic main_clk;
     logic spare_clk;
+
+    assign main_from_input = in_fire & main_open;
 
     dof_clock_gate u_main_gate (
       .clk         (clk),
@@ -108,6 +109,8 @@ module dof_skid #(
 
   end else begin : g_plain
 
+    // The registers take in_data whenever they are free, valid or not, so
+    // in_valid (an input port at the top) drives no load enable.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         main_data  <= '0;
@@ -115,10 +118,10 @@ module dof_skid #(
       end else begin
         if (main_from_spare) begin
           main_data <= spare_data;
-        end else if (main_from_input) begin
+        end else if (main_open) begin
           main_data <= in_data;
         end
-        if (spare_load) begin
+        if (!spare_valid) begin
           spare_data <= in_data;
         end
       end
