@@ -151,6 +151,24 @@ engine: interface.
        the egress returns none after reset. s_axis_tready stays low after reset
        until every slice has returned its first input credits.
      - test=reset
+   * - 16
+     - A configuration packet waited for every stripe that held the set it
+       writes. A sender that broke the rule of closing older stripes first
+       left an open stripe on that set, whose remaining beats queued behind
+       the waiting packet, so the input hung.
+     - serious
+     - The packet waits only for draining stripes, which need no input. The
+       open stripe's pixel values are then undefined (interface, section 5.2).
+     - not yet tested: no run sends this sender error
+   * - 17
+     - The top's first placement (runs, R04) showed that one slice width and a
+       channel per cycle does not fit 675 ps. An unbuffered wire across a slice
+       takes 540 to 600 ps at SS, and no buffer stands over a slice. The
+       stretched reset also reached the egress, across the die, in one cycle.
+     - serious
+     - Relay registers in the centre channel for the east column's dispatch
+       and the west column's output, and a local reset stage for the egress.
+     - open: the top's placed timing at 675 ps
 
 Finding 12 is covered by the specification alone, because the flow runs at
 PIPES_PER_SLICE = 2.
