@@ -88,8 +88,9 @@ Power
 =====
 
 The top's grid has M7 straps over the slices and M8 and M9 above them. The chip
-feeds the M8 and M9 grid at points on a regular bump pitch. The pitch is stated
-by the top's power-grid script.
+feeds the M8 and M9 grid from bumps of 16 um on a 40 um pitch for each rail,
+with the VDD and VSS bumps offset by half a pitch (342 VDD and 323 VSS bumps on
+the present die). The feed points lie on the M9 straps under each bump.
 
 The engine holds its static drop to 2.5% of the supply per rail, counted from
 those feed points at the SS corner with 2.5 mW for each SRAM. The drop in the
