@@ -12,7 +12,8 @@ SHELL       := /bin/bash
 -include tools/tools.mk
 -include tb/bench.mk
 
-.PHONY: synth-slice synth-top floorplan-slice place-slice layout-slice views-slice FORCE
+.PHONY: synth-slice synth-top floorplan-slice place-slice layout-slice views-slice \
+        cts-slice route-slice final-slice FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -108,7 +109,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha
 # $(1) result, $(2) script, $(3) previous result
 define slice_step
 $(SLICE)/$(1).sha: $(3) flow/slice/$(2).tcl $(SLICE_FLOW) $(SLICE_SDC) FORCE
-	$$(call record_inputs,PERIOD=$$(PERIOD) $$(LIB_FILES_SS) $$(DONT_USE))
+	$$(call record_inputs,PERIOD=$$(PERIOD) $$(LIB_FILES_SS) $$(LIB_FILES_FF) $$(DONT_USE))
 
 $(SLICE)/$(1).odb: $(SLICE)/$(1).sha
 	PERIOD=$$(PERIOD) $$(PNR_RUN) flow/slice/$(2).tcl 2>&1 | tee $(SLICE)/logs/$(1).log
@@ -122,34 +123,52 @@ $(eval $(call slice_step,2_floorplan,pdn,$(SLICE)/2_4_pins.odb))
 $(eval $(call slice_step,3_1_global,global_place,$(SLICE)/2_floorplan.odb))
 $(eval $(call slice_step,3_2_scan,scan_stitch,$(SLICE)/3_1_global.odb))
 $(eval $(call slice_step,3_place,place,$(SLICE)/3_2_scan.odb))
+$(eval $(call slice_step,4_1_tree,cts,$(SLICE)/3_place.odb))
+$(eval $(call slice_step,4_cts,cts_repair,$(SLICE)/4_1_tree.odb))
+$(eval $(call slice_step,5_1_grt,global_route,$(SLICE)/4_cts.odb))
+$(eval $(call slice_step,5_route,route,$(SLICE)/5_1_grt.odb))
+$(eval $(call slice_step,6_final,finish,$(SLICE)/5_route.odb))
 
 floorplan-slice: $(SLICE)/2_floorplan.odb
 
 place-slice: $(SLICE)/3_place.odb
 
+cts-slice: $(SLICE)/4_cts.odb
+
+route-slice: $(SLICE)/5_route.odb
+
 layout-slice: place-slice
+
+final-slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
+
+# The GDS is streamed by KLayout from the final DEF, with the kit's cell
+# layouts in place of the LEF views.
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/slice/gds.py
+	$(PYTHON_EXE) flow/slice/gds.py $(SLICE)/6_final.def $@ dof_slice 2>&1 | tee $(SLICE)/logs/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Slice views
 # ----------------------------------------------------------------------------
 
-# Early abstract and timing views of the placed slice for the top, one
-# session for each corner.
+# Abstract and timing views for the top, one session for each corner. They
+# come from the placed slice until the routed one exists, and from the routed
+# slice once it does.
 SLICE_VIEWS := $(SLICE)/views/dof_slice.lef $(addprefix $(SLICE)/views/dof_slice_,ss.lib tt.lib ff.lib)
+VIEW_STAGE  ?= $(if $(filter final-slice,$(MAKECMDGOALS))$(wildcard $(SLICE)/6_final.odb),6_final,3_place)
 
 views-slice: $(SLICE_VIEWS)
 
-$(SLICE)/views.sha: $(SLICE)/3_place.odb flow/slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC) FORCE
-	$(call record_inputs,PERIOD=$(PERIOD) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
+$(SLICE)/views.sha: $(SLICE)/$(VIEW_STAGE).odb flow/slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC) FORCE
+	$(call record_inputs,VIEW_STAGE=$(VIEW_STAGE) PERIOD=$(PERIOD) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
 
 $(SLICE)/views/dof_slice_ss.lib $(SLICE)/views/dof_slice.lef &: $(SLICE)/views.sha
-	CORNER=SS PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_ss.log
+	VIEW_STAGE=$(VIEW_STAGE) CORNER=SS PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_ss.log
 
 $(SLICE)/views/dof_slice_tt.lib: $(SLICE)/views.sha
-	CORNER=TT PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_tt.log
+	VIEW_STAGE=$(VIEW_STAGE) CORNER=TT PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_tt.log
 
 $(SLICE)/views/dof_slice_ff.lib: $(SLICE)/views.sha
-	CORNER=FF PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_ff.log
+	VIEW_STAGE=$(VIEW_STAGE) CORNER=FF PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_ff.log
 
 FORCE:
 
@@ -204,6 +223,9 @@ ci:
 	$(MAKE) layout-top
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault check-flow-slack
+	$(MAKE) equiv-slice equiv-top
+	$(MAKE) xcheck scan-flush-slice scan-flush-top
+	$(MAKE) check-equiv-fault check-xcheck-fault check-scan-fault
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -218,3 +240,193 @@ pictures: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(TOP)/3_place.def build/pictures/dof_top_place.csv \
 	  --lef $(SLICE)/views/dof_slice.lef
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_top_place.csv doc/images/dof_top_place.png
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+include tools/equiv.mk
+
+.PHONY: equiv-slice equiv-top check-equiv-fault
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last layout netlist
+# ----------------------------------------------------------------------------
+
+# The routed database takes over from the placed one once it exists.
+EQUIV_SLICE_DB ?= $(firstword $(wildcard $(SLICE)/5_route.odb $(SLICE)/4_cts.odb) $(SLICE)/3_place.odb)
+EQUIV_TOP_DB   ?= $(firstword $(wildcard $(TOP)/5_route.odb $(TOP)/4_cts.odb) $(TOP)/3_place.odb)
+EQUIV_SLICE    := build/equiv-slice
+EQUIV_TOP      := build/equiv-top
+EQUIV_FAULT    := build/equiv-fault
+
+$(EQUIV_SLICE)/in/netlist.v $(EQUIV_TOP)/in/netlist.v: THREADS := 4
+
+# Scan outputs leave the netlist copy as they leave the reference. With
+# scan_en held low the chains carry no function.
+$(EQUIV_SLICE)/in/netlist.v: $(EQUIV_SLICE_DB) scripts/write_netlist.tcl scripts/drop_ports.py
+	DATABASE=$< NETLIST=$(EQUIV_SLICE)/netlist.v $(PNR_RUN) scripts/write_netlist.tcl \
+	  2>&1 | tail -n 1
+	python3 scripts/drop_ports.py $(EQUIV_SLICE)/netlist.v $@ --port scan_out
+
+$(EQUIV_TOP)/in/netlist.v: $(EQUIV_TOP_DB) scripts/write_netlist.tcl scripts/drop_ports.py
+	DATABASE=$< NETLIST=$(EQUIV_TOP)/netlist.v $(PNR_RUN) scripts/write_netlist.tcl \
+	  2>&1 | tail -n 1
+	python3 scripts/drop_ports.py $(EQUIV_TOP)/netlist.v $@ --port scan_out
+
+$(EQUIV_SLICE)/in/ref.v: $(SLICE_RTL) tools/equiv.mk
+	$(call equiv_reference,$(EQUIV_SLICE),dof_slice,$(SLICE_RTL),,$(LIB_FILES_SS) $(MACRO_LIB))
+
+# The slice is a black box here, proved at its own level.
+$(EQUIV_TOP)/in/ref.v: $(TOP_RTL) tools/equiv.mk
+	$(call equiv_reference,$(EQUIV_TOP),dof_top,$(TOP_RTL),dof_slice,$(LIB_FILES_SS))
+
+equiv-slice: $(EQUIV_SLICE)/in/ref.v $(EQUIV_SLICE)/in/netlist.v tools/equiv_job.yaml
+	$(call equiv_run,$(EQUIV_SLICE),dof_slice,$(LIB_FILES_SS) $(MACRO_LIB),$(SLICE)/1_synth.stages,0)
+
+equiv-top: $(EQUIV_TOP)/in/ref.v $(EQUIV_TOP)/in/netlist.v tools/equiv_job.yaml
+	$(call equiv_run,$(EQUIV_TOP),dof_top,$(LIB_FILES_SS),$(TOP)/1_synth.stages,0)
+
+# One AND2 of the slice netlist becomes an OR2 in a copy, which must be
+# found unequal (exit 1).
+check-equiv-fault: $(EQUIV_SLICE)/in/ref.v $(EQUIV_SLICE)/in/netlist.v tools/equiv_job.yaml
+	rm -rf $(EQUIV_FAULT)
+	mkdir -p $(EQUIV_FAULT)/in
+	cp $(EQUIV_SLICE)/in/ref.v $(EQUIV_SLICE)/in/ref.v.boxes $(EQUIV_FAULT)/in/
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(EQUIV_SLICE)/in/netlist.v \
+	  > $(EQUIV_FAULT)/in/netlist.v
+	test "$$(diff $(EQUIV_SLICE)/in/netlist.v $(EQUIV_FAULT)/in/netlist.v | grep -c '^>')" -eq 1
+	$(call equiv_run,$(EQUIV_FAULT),dof_slice,$(LIB_FILES_SS) $(MACRO_LIB),$(SLICE)/1_synth.stages,1)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+.PHONY: xcheck check-xcheck-fault
+
+XCHECK       := build/xcheck
+XCHECK_FAULT := build/xcheck-fault
+XCHECK_TOP   := $(TOP_RTL) $(sort $(wildcard tb/models/*.v)) tests/xcheck/dof_top_xcheck_tb.sv
+XCHECK_SLICE := $(SLICE_RTL) $(sort $(wildcard tb/models/*.v)) tests/xcheck/dof_slice_xcheck_tb.sv
+
+# $(1) testbench top, $(2) sources, $(3) log. Passes on exit 0 with the
+# testbench's own pass line.
+define xcheck_run
+	@mkdir -p $(dir $(3))
+	@status=0; \
+	$(call sim_command,$(1),$(2)) > $(3) 2>&1 || status=$$?; \
+	grep -h '^XCHECK' $(3) || tail -n 20 $(3); \
+	test $$status -eq 0 && grep -q '^XCHECK PASS' $(3) && ! grep -q 'XCHECK FAIL' $(3)
+endef
+
+# The same run must fail, with the testbench's own fail line.
+define xcheck_fault_run
+	@mkdir -p $(dir $(3))
+	@status=0; \
+	$(call sim_command,$(1),$(2)) > $(3) 2>&1 || status=$$?; \
+	grep -h 'XCHECK' $(3) || tail -n 20 $(3); \
+	echo "$(1) on a damaged copy: exit $$status, failure expected"; \
+	test $$status -ne 0 && grep -q 'XCHECK FAIL' $(3)
+endef
+
+xcheck: $(XCHECK_TOP) $(XCHECK_SLICE)
+	$(call xcheck_run,dof_top_xcheck_tb,$(XCHECK_TOP),$(XCHECK)/dof_top.log)
+	$(call xcheck_run,dof_slice_xcheck_tb,$(XCHECK_SLICE),$(XCHECK)/dof_slice.log)
+
+# Copies of one file at each level lose the reset of a register behind a
+# control output: the skid buffer's valid at the top, in_credit in the slice.
+check-xcheck-fault: $(XCHECK_TOP) $(XCHECK_SLICE)
+	rm -rf $(XCHECK_FAULT)
+	mkdir -p $(XCHECK_FAULT)/top $(XCHECK_FAULT)/slice
+	sed '/^ *main_valid *<= *1.b0;$$/d' rtl/dof_skid.sv > $(XCHECK_FAULT)/top/dof_skid.sv
+	sed '/^ *in_credit *<= *.0;$$/d' rtl/dof_slice.sv > $(XCHECK_FAULT)/slice/dof_slice.sv
+	test "$$(diff rtl/dof_skid.sv $(XCHECK_FAULT)/top/dof_skid.sv | grep -c '^<')" -eq 1
+	test "$$(diff rtl/dof_slice.sv $(XCHECK_FAULT)/slice/dof_slice.sv | grep -c '^<')" -eq 1
+	$(call xcheck_fault_run,dof_top_xcheck_tb,$(patsubst rtl/dof_skid.sv,$(XCHECK_FAULT)/top/dof_skid.sv,$(XCHECK_TOP)),$(XCHECK_FAULT)/dof_top.log)
+	$(call xcheck_fault_run,dof_slice_xcheck_tb,$(patsubst rtl/dof_slice.sv,$(XCHECK_FAULT)/slice/dof_slice.sv,$(XCHECK_SLICE)),$(XCHECK_FAULT)/dof_slice.log)
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-flush-slice scan-flush-top check-scan-fault
+
+SCAN_SLICE     := build/scan-slice
+SCAN_FAULT     := build/scan-fault
+SCAN_SLICE_DB  ?= $(EQUIV_SLICE_DB)
+SCAN_SLICE_RPT := $(SLICE)/reports/3_2_scan.rpt
+SCAN_CELL_DIR  := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_CELLS     := $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v)
+SCAN_MODELS    := $(foreach vt,R L SL,$(patsubst $(SCAN_CELL_DIR)/%.v,$(SCAN_SLICE)/cells/%_$(vt).v,$(SCAN_CELLS)))
+SCAN_BENCH     := tb/models/fakeram_256x128.v tests/scan/dof_slice_scan_tb.sv
+SCAN_TOP       := build/scan-top
+SCAN_TOP_DB    ?= $(EQUIV_TOP_DB)
+SCAN_TOP_LOG   := $(TOP)/logs/3_place.log
+SCAN_TOP_BENCH := tb/models/fakeram_256x128.v tests/scan/dof_top_scan_tb.sv
+
+$(SCAN_SLICE)/netlist.v $(SCAN_TOP)/netlist.v: THREADS := 4
+
+# The kit models only its RVT cells. The other thresholds share their
+# function, so each gets a copy under its own names.
+$(SCAN_MODELS) &: $(SCAN_CELLS)
+	test -n "$(SCAN_CELLS)"
+	mkdir -p $(SCAN_SLICE)/cells
+	for model in $(SCAN_CELLS); do \
+	  for vt in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model \
+	      > $(SCAN_SLICE)/cells/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+
+$(SCAN_SLICE)/netlist.v: $(SCAN_SLICE_DB) scripts/write_netlist.tcl
+	DATABASE=$< NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tail -n 1
+
+$(SCAN_TOP)/netlist.v: $(SCAN_TOP_DB) scripts/write_netlist.tcl
+	DATABASE=$< NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tail -n 1
+
+# Chain lengths and polarities as plusargs: the slice's from its stitching
+# report, the top's own from the placement log, and each of the six slices
+# in the top on scan_in bits 4s to 4s+3.
+scan_slice_chains = awk '/^[0-9]+ +scan_in/ \
+  {printf "+length%d=%d +inverted%d=%d ", $$1, $$4, $$1, ($$5 == "inverted")}' $(SCAN_SLICE_RPT)
+scan_top_chains = awk '/^[0-9]+ +scan_in/ {for (s = 0; s < 6; s++) \
+  printf "+length%d=%d +inverted%d=%d ", 4*s+$$1, $$4, 4*s+$$1, ($$5 == "inverted")}' $(SCAN_SLICE_RPT); \
+  awk '/^scan: chain [0-9]+ holds/ \
+  {printf "+length%d=%d +inverted%d=%d ", $$3, $$5, $$3, $$5 % 2}' $(SCAN_TOP_LOG)
+
+# $(1) testbench, $(2) sources, $(3) chain command, $(4) log, $(5) PASS or
+# FAIL expected
+define scan_flush
+	@mkdir -p $(dir $(4))
+	@status=0; \
+	chains="$$($(3))"; \
+	$(call sim_netlist_command,$(1),$(SCAN_MODELS) $(2)) $$chains > $(4) 2>&1 || status=$$?; \
+	grep -h 'SCAN' $(4) || tail -n 20 $(4); \
+	echo "scan flush $(1) on $(lastword $(2)): exit $$status, $(5) expected"; \
+	if [ "$(5)" = PASS ]; then \
+	  test $$status -eq 0 && grep -q '^SCAN PASS' $(4) && ! grep -q 'SCAN FAIL' $(4); \
+	else \
+	  test $$status -ne 0 && grep -q 'SCAN FAIL' $(4); \
+	fi
+endef
+
+scan-flush-slice: $(SCAN_SLICE)/netlist.v $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_SLICE_RPT)
+	$(call scan_flush,dof_slice_scan_tb,$(SCAN_BENCH) $(SCAN_SLICE)/netlist.v,$(scan_slice_chains),$(SCAN_SLICE)/flush.log,PASS)
+
+# The top runs with the slice's own layout netlist in each slice.
+scan-flush-top: $(SCAN_TOP)/netlist.v $(SCAN_SLICE)/netlist.v $(SCAN_MODELS) $(SCAN_TOP_BENCH) \
+                $(SCAN_SLICE_RPT) $(SCAN_TOP_LOG)
+	$(call scan_flush,dof_top_scan_tb,$(SCAN_TOP_BENCH) $(SCAN_SLICE)/netlist.v $(SCAN_TOP)/netlist.v,$(scan_top_chains),$(SCAN_TOP)/flush.log,PASS)
+
+# Copies of the slice netlist with one link tied low, and with the SI pins
+# of two flops swapped, which shortens the chain by two, must both fail.
+check-scan-fault: $(SCAN_SLICE)/netlist.v $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_SLICE_RPT) scripts/break_scan_chain.py
+	mkdir -p $(SCAN_FAULT)
+	python3 scripts/break_scan_chain.py $(SCAN_SLICE)/netlist.v $(SCAN_SLICE_RPT) $(SCAN_FAULT)/cut.v \
+	  --chain 1 --position 1000 --mode cut
+	python3 scripts/break_scan_chain.py $(SCAN_SLICE)/netlist.v $(SCAN_SLICE_RPT) $(SCAN_FAULT)/swap.v \
+	  --chain 2 --position 2000 --mode swap
+	$(call scan_flush,dof_slice_scan_tb,$(SCAN_BENCH) $(SCAN_FAULT)/cut.v,$(scan_slice_chains),$(SCAN_FAULT)/cut.log,FAIL)
+	$(call scan_flush,dof_slice_scan_tb,$(SCAN_BENCH) $(SCAN_FAULT)/swap.v,$(scan_slice_chains),$(SCAN_FAULT)/swap.log,FAIL)

@@ -17,24 +17,23 @@ args = parser.parse_args()
 with open(args.netlist) as source:
     text = source.read()
 
+header = re.search(r"^module\s+\S+\s*\((.*?)\);", text, flags=re.M | re.S)
+if not header:
+    sys.exit(f"drop_ports: no module header in {args.netlist}")
+ports = [port.strip() for port in header.group(1).split(",")]
+
 for port in args.port:
-    name = re.escape(port)
-    count = 0
+    if port not in ports:
+        sys.exit(f"drop_ports: {args.netlist} has no port {port}")
+    ports.remove(port)
 
-    # Header list
-    text, found = re.subn(r"(\(|,)\s*" + name + r"\s*(?=[,)])", r"\1", text, count=1)
-    count += found
-    text = re.sub(r"\(\s*,", "(", text, count=1)
-    text = re.sub(r",\s*\)\s*;", ");", text, count=1)
+    # The declaration stays as a wire, so the port's drivers need no change.
+    text, found = re.subn(r"^(\s*)output(\s+\[[^\]]+\])?\s+" + re.escape(port) + r"\s*;",
+                          r"\1wire\2 " + port + ";", text, count=1, flags=re.M)
+    if found != 1:
+        sys.exit(f"drop_ports: {port} is not an output of {args.netlist}")
 
-    # Declaration and its drivers
-    text, found = re.subn(r"^\s*output\s+(\[[^\]]+\]\s*)?" + name + r"\s*;\n", "", text, flags=re.M)
-    count += found
-    text, found = re.subn(r"^\s*assign\s+" + name + r"(\[\d+\])?\s*=[^;]*;\n", "", text, flags=re.M)
-    count += found
-
-    if count < 2:
-        sys.exit(f"drop_ports: output {port} not found in {args.netlist}")
+text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
 
 with open(args.copy, "w") as copy:
     copy.write(text)

@@ -67,7 +67,17 @@ set gap_range  [format "%.3f-%.3f" [expr {$gap_low + $pin_band_margin}] [expr {$
 set_io_pin_constraint -pin_names $west  -region left:$band_range
 set_io_pin_constraint -pin_names $east  -region right:$band_range
 set_io_pin_constraint -pin_names $south -region bottom:$gap_range
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+
+# The south pins share M5 with the power grid's straps, which come later, so
+# each strap pair's place on the edge is kept free with a little room.
+set excluded {}
+set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+for {set x [expr {[um [$core xMin]] + $m5_strap_offset}]} {$x < [um [$die xMax]]} \
+    {set x [expr {$x + $m5_strap_pitch}]} {
+  lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {$x - $pin_strap_clearance}] \
+    [expr {$x + $pair_width + $pin_strap_clearance}]]
+}
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver {*}$excluded
 
 # ----------------------------------------------------------------------------
 # Report and save

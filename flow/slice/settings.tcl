@@ -56,6 +56,7 @@ set min_row_width      4.0
 set pin_layer_hor      M4
 set pin_layer_ver      M5
 set pin_band_margin    4.0
+set pin_strap_clearance 0.2
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -66,6 +67,7 @@ set rail_pitch         0.54
 set m5_strap_width     0.12
 set m5_strap_spacing   0.072
 set m5_strap_pitch     2.7
+set m5_strap_offset    0.3
 set m6_strap_width     0.288
 set m6_strap_spacing   0.4
 
@@ -82,6 +84,39 @@ set scan_flop_pattern  {^SDFHx(\d)_ASAP7_75t_(R|L|SL)$}
 set plain_flop_pattern {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$}
 set sync_first_stage   {*u_sync*stage1*}
 set scan_end_buffer    BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated as M5, where the tree is routed, and not with the
+# kit's default of about 51 ohm/um.
+set clock_rc_layer     M5
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew     20
+set clock_max_slew     55
+set repair_corners     {SS FF}
+set hold_margin        0
+
+# Planned lead of the SAT bank macros' clock over the mean register arrival
+# at FF, reported after the tree
+set sram_clock_min     40
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+set route_layers       M2-M6
+set route_top_layer    M6
+set route_adjustment   0.1
+set route_iterations   64
+# Rows take fillers of their own threshold implant
+set fill_masters       {}
+foreach flavor {R L SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set rc_rules           $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Session helpers
@@ -109,7 +144,11 @@ proc read_kit {} {
 
 proc read_constraints {} {
   read_sdc $::sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_rc_layer
   set_dont_use $::dont_use
   run_hook constraints
 }
@@ -120,11 +159,71 @@ proc load_stage {name} {
   read_constraints
 }
 
+# Several corners in one session, for repair only. Views and reports of one
+# corner are written from sessions of their own.
+proc load_stage_corners {name corners} {
+  define_corners {*}$corners
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_lef $::env(MACRO_LEF)
+  foreach corner $corners {
+    foreach lib $::env(LIB_FILES_$corner) {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::env(MACRO_LIB)
+  }
+  read_db $::build_dir/$name.odb
+  read_constraints
+}
+
 proc save_stage {name {with_def 0}} {
   write_db $::build_dir/$name.odb
   if {$with_def} {
     write_def $::build_dir/$name.def
   }
+}
+
+# Slack by corner, cells and thresholds of a saved stage
+proc stage_summary {name} {
+  set summary [open $::report_dir/$name.rpt w]
+  puts $summary [format "%-36s %10.1f ps" "Worst setup slack, SS" [worst_slack -max -scene SS]]
+  puts $summary [format "%-36s %10.1f ps" "Total negative setup slack, SS" [total_negative_slack -max -scene SS]]
+  puts $summary [format "%-36s %10.1f ps" "Worst hold slack, FF" [worst_slack -min -scene FF]]
+  puts $summary [format "%-36s %10.1f ps" "Total negative hold slack, FF" [total_negative_slack -min -scene FF]]
+  puts $summary [format "%-36s %10.1f ps" "Worst hold slack, SS" [worst_slack -min -scene SS]]
+
+  set counts [dict create R 0 L 0 SL 0]
+  set cells 0
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+      dict incr counts $flavor
+    }
+  }
+  puts $summary [format "%-36s %10d" "Standard cells" $cells]
+  puts $summary [format "%-36s %10.1f um2" "Standard-cell area" $cell_area]
+  dict for {flavor count} $counts {
+    puts $summary [format "%-36s %10.1f %%" "Cells in $flavor" [expr {100.0 * $count / $cells}]]
+  }
+  close $summary
+
+  set summary [open $::report_dir/$name.rpt]
+  puts [read $summary]
+  close $summary
+
+  report_checks -path_delay max -scenes SS -group_path_count 20 -fields {fanout cap slew} \
+    > $::report_dir/${name}_setup.rpt
+  report_checks -path_delay min -scenes FF -group_path_count 20 \
+    > $::report_dir/${name}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::report_dir/${name}_drv.rpt
 }
 
 proc um {dbu} {

@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# Early abstract and timing views of the placed slice
+# Abstract and timing views of the slice
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -8,8 +8,9 @@ source [file join [file dirname [info script]] settings.tcl]
 set view_dir $build_dir/views
 file mkdir $view_dir
 
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "3_place"}]
 read_kit
-read_db $build_dir/3_place.odb
+read_db $build_dir/$stage.odb
 
 # ----------------------------------------------------------------------------
 # Constraints without port drivers
@@ -27,10 +28,19 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 
+# The routed slice is timed on its built tree and extracted wires.
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_dir/dof_slice_views.sdc
 source $platform_dir/setRC.tcl
 run_hook views
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views

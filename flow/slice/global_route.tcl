@@ -1,0 +1,37 @@
+# ============================================================================
+# global_route.tcl
+# Global routing below the top's M6 bands and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+load_stage_corners 4_cts $repair_corners
+
+set_routing_layers -signal $route_layers -clock $clock_layers
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Overflow stops the step here, ahead of detailed routing.
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on the routes
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+save_stage 5_1_grt
+
+stage_summary 5_1_grt
