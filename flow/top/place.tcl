@@ -51,9 +51,16 @@ foreach inst [$block getInsts] {
 }
 
 # Strips run beside the slice columns, and a row's band is centred on the
-# central band of its slices.
-set strip_x(west) [list [$core xMin] [expr {[$slice_box(0) xMin] - $halo}]]
-set strip_x(east) [list [expr {[$slice_box(1) xMax] + $halo}] [$core xMax]]
+# central band of its slices. The middle and centre spans are open only
+# within a channel band.
+set reach [ord::microns_to_dbu $stage_reach]
+set strip_x(west)   [list [$core xMin] [expr {[$slice_box(0) xMin] - $halo}]]
+set strip_x(east)   [list [expr {[$slice_box(1) xMax] + $halo}] [$core xMax]]
+set strip_x(centre) [list [expr {[$slice_box(0) xMax] + $halo - $reach}] [expr {[$slice_box(1) xMin] - $halo + $reach}]]
+foreach {column index} {west_middle 0 east_middle 1} {
+  set middle [expr {([$slice_box($index) xMin] + [$slice_box($index) xMax]) / 2}]
+  set strip_x($column) [list [expr {$middle - $reach}] [expr {$middle + $reach}]]
+}
 
 proc row_band {row height} {
   global slice_box slice_columns
@@ -140,15 +147,25 @@ proc loads_within {cell held_name} {
   return 1
 }
 
-# The ingress registers each beat, credit and reset once more for every slice
-# row. The stage of a row is held beside it, so that no wire of the beat spans
-# more than a slice width and a channel in a cycle.
-for {set row 1} {$row < $slice_rows} {incr row} {
-  set patterns {}
-  foreach pattern $row_stage_patterns {
-    lappend patterns [format $pattern $row]
+# Channel c runs below slice row c, between the slices' halos. The south and
+# north strips are channels 0 and slice_rows.
+proc channel_band {channel} {
+  global slice_box slice_columns slice_rows core halo
+  if {$channel == 0} {
+    set bottom [$core yMin]
+  } else {
+    set bottom [expr {[$slice_box([expr {($channel - 1) * $slice_columns}]) yMax] + $halo}]
   }
-  hold_in_region row_stage_$row $strip_x(west) [row_band $row $row_stage_height] $patterns
+  if {$channel == $slice_rows} {
+    set top [$core yMax]
+  } else {
+    set top [expr {[$slice_box([expr {$channel * $slice_columns}]) yMin] - $halo}]
+  }
+  return [list $bottom $top]
+}
+
+foreach {name column channel patterns} $stage_regions {
+  hold_in_region $name $strip_x($column) [channel_band $channel] $patterns
 }
 
 foreach {name strip row height patterns} $module_regions {
@@ -178,6 +195,15 @@ foreach group [$block getGroups] {
 }
 
 estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+
+# Wires along the channels land on the lower layers, which the M6 estimate
+# takes for faster than they are. Slew and setup are repaired once more on a
+# trial route before the checkpoint.
+global_route -allow_congestion
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 detailed_placement
@@ -215,4 +241,12 @@ report_design_area
 set summary [open $build_dir/reports/3_place.rpt w]
 puts $summary [format "%-32s %10.1f ps" "Worst setup slack, flow period" [worst_slack -max]]
 puts $summary [format "%-32s %10.1f ps" "Total negative slack" [total_negative_slack -max]]
+
+# B0 slack: the same placement under the B0 period
+set ::PERIOD $b0_period
+read_sdc $::env(TOP_SDC)
+run_hook constraints
+estimate_parasitics -global_routing
+puts $summary [format "%-32s %10.1f ps" "Worst setup slack at $b0_period ps" [worst_slack -max]]
+puts $summary [format "%-32s %10.1f ps" "Total negative slack at $b0_period ps" [total_negative_slack -max]]
 close $summary

@@ -62,10 +62,9 @@ proc scan_hilbert_index {n x y} {
 
 # The top's own chains run from the scan_in ports that no slice reads to the
 # scan_out ports of the same bit. Flops are ordered along a Hilbert curve over
-# the die and cut into chains of equal length within each half of the die.
-# Each chain is turned so that it ends on its flop nearest the south edge,
-# and its ports move below its ends, to keep the scan_out path short in
-# functional mode. SDFH drives only QN, so every stage inverts. A flop whose
+# the die and cut into chains of equal length. Each chain is turned so that
+# it ends on its flop nearest the south edge, and its ports move below its
+# ends, to keep the scan_out path short in functional mode. SDFH drives only QN, so every stage inverts. A flop whose
 # D comes straight from a port (the reset synchronizer's first stage) never
 # ends a chain.
 proc scan_stitch_chains {pin_layer} {
@@ -89,11 +88,9 @@ proc scan_stitch_chains {pin_layer} {
     error "scan: no free scan_in port for the top's chains"
   }
 
-  # Flops of the west and east halves never share a chain, to keep every
-  # scan hop off the width of the die. Chains go to the halves by flop count.
-  set middle [expr {[$die dx] / 2}]
-  set halves(west) {}
-  set halves(east) {}
+  # The curve covers the west half of the die before the east half and
+  # crosses between them at neighbouring cells, so no scan hop spans the die.
+  set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
@@ -101,20 +98,14 @@ proc scan_stitch_chains {pin_layer} {
     lassign [$inst getLocation] x y
     set column [expr {min($grid - 1, $x * $grid / [$die dx])}]
     set row    [expr {min($grid - 1, $y * $grid / [$die dy])}]
-    set half   [expr {$x < $middle ? "west" : "east"}]
-    lappend halves($half) [list [scan_hilbert_index $grid $column $row] $y $inst]
+    lappend flops [list [scan_hilbert_index $grid $column $row] $y $inst]
   }
-  set total [expr {[llength $halves(west)] + [llength $halves(east)]}]
-  set west_chains [expr {round(double([llength $chains]) * [llength $halves(west)] / $total)}]
-  set west_chains [expr {max(1, min([llength $chains] - 1, $west_chains))}]
+  set flops  [lsort -integer -index 0 $flops]
+  set length [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
 
   set segments {}
-  foreach half {west east} count [list $west_chains [expr {[llength $chains] - $west_chains}]] {
-    set flops  [lsort -integer -index 0 $halves($half)]
-    set length [expr {int(ceil(double([llength $flops]) / $count))}]
-    for {set first 0} {$first < [llength $flops]} {incr first $length} {
-      lappend segments [lrange $flops $first [expr {$first + $length - 1}]]
-    }
+  for {set first 0} {$first < [llength $flops]} {incr first $length} {
+    lappend segments [lrange $flops $first [expr {$first + $length - 1}]]
   }
 
   foreach bit $chains segment $segments {

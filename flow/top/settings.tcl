@@ -33,10 +33,11 @@ foreach vt $vt_flavors {
 set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 # Placement is timed at the B0 period unless make gives another
+set b0_period       675
 if {[info exists ::env(PERIOD)] && $::env(PERIOD) ne ""} {
   set ::PERIOD $::env(PERIOD)
 } else {
-  set ::PERIOD 675
+  set ::PERIOD $b0_period
 }
 
 # Router aims and reports kept with the tools
@@ -153,20 +154,51 @@ set slice_power_mw  120.0
 
 set place_density   0.55
 
-# Registers that carry a beat, a credit or the reset to or from slice row r
-# (%d) are held beside that row in the west strip. Database names keep the
-# netlist's escaped brackets. Row 0's stage lies within the ingress region.
-set row_stage_patterns {
-                    {^u_ingress\.row_[a-z]+\\?\[%d\\?\]}
-                    {^u_ingress\.g_credit\\?\[\d+\\?\]\.chain\\?\[%d\\?\]}
-                    {^u_reset\.row_rst_q\\?\[%d\\?\]}
+# Register stages that carry a beat, a credit or a reset across the die are
+# held in the band of a horizontal channel, where their wires run straight
+# and can be buffered. A bare wire across a slice takes about a cycle at SS.
+# Channel c lies below slice row c, and channel 0 is the south strip. A stage
+# in the west or east middle stands within stage_reach um of the centre line
+# of that slice column, halfway along its wires, and a centre stage within
+# stage_reach um of the centre channel. Database names keep the netlist's
+# escaped brackets.
+#                   name        column       channel  patterns
+set stage_regions {
+                    west_0      west         0        {{^u_ingress\.row_[a-z]+\\?\[0\\?\]}
+                                                       {^u_ingress\.g_credit\\?\[\d+\\?\]\.chain\\?\[0\\?\]}}
+                    west_1      west         1        {{^u_ingress\.row_[a-z]+\\?\[1\\?\]}
+                                                       {^u_ingress\.g_credit\\?\[\d+\\?\]\.chain\\?\[1\\?\]}
+                                                       {^u_ingress\.release_q} {^u_ingress\.tid_release_[a-z]+_q}
+                                                       {^u_reset\.row_rst_q\\?\[1\\?\]}}
+                    west_2      west         2        {{^u_ingress\.row_[a-z]+\\?\[2\\?\]}
+                                                       {^u_ingress\.g_credit\\?\[\d+\\?\]\.chain\\?\[2\\?\]}
+                                                       {^u_reset\.row_rst_q\\?\[2\\?\]}}
+                    dispatch_0  west_middle  0        {{^g_row\\?\[0\\?\]\.u_dispatch_relay\.}
+                                                       {^g_row\\?\[0\\?\]\.u_in_credit_relay\.}}
+                    dispatch_1  west_middle  1        {{^g_row\\?\[1\\?\]\.u_dispatch_relay\.}
+                                                       {^g_row\\?\[1\\?\]\.u_in_credit_relay\.}}
+                    dispatch_2  west_middle  2        {{^g_row\\?\[2\\?\]\.u_dispatch_relay\.}
+                                                       {^g_row\\?\[2\\?\]\.u_in_credit_relay\.}}
+                    output_1    east_middle  1        {{^g_row\\?\[0\\?\]\.u_output_relay\.}
+                                                       {^g_row\\?\[0\\?\]\.u_out_credit_relay\.}}
+                    output_2    east_middle  2        {{^g_row\\?\[[12]\\?\]\.u_output_relay\.}
+                                                       {^g_row\\?\[[12]\\?\]\.u_out_credit_relay\.}}
+                    centre_0    centre       0        {{^u_reset\.east_rst_q\\?\[0\\?\]}}
+                    centre_1    centre       1        {{^u_reset\.east_rst_q\\?\[1\\?\]}
+                                                       {^u_reset\.egress_rst_q\\?\[0\\?\]}
+                                                       {^u_reset\.u_egress_sync\.} {^u_release_relay\.}}
+                    centre_2    centre       2        {{^u_reset\.east_rst_q\\?\[2\\?\]}}
+                    east_1      east         1        {{^g_row\\?\[0\\?\]\.u_output_east\.}
+                                                       {^g_row\\?\[0\\?\]\.u_out_credit_east\.} {^u_release_east\.}}
+                    east_2      east         2        {{^g_row\\?\[[12]\\?\]\.u_output_east\.}
+                                                       {^g_row\\?\[[12]\\?\]\.u_out_credit_east\.}}
 }
-set row_stage_height  40.0
+set stage_reach     30.0
 
 # The ingress and egress are kept compact in their strips, beside the slice
 # row of their stream ports, so that their one-cycle decisions stay local.
 #                   name     strip  row  height  cells
 set module_regions {
-                    ingress  west   0    60.0    {^u_ingress\. ^u_reset\.}
-                    egress   east   1    80.0    {^u_egress\.}
+                    egress   east   1    80.0    {{^u_egress\.} {^u_reset\.egress_rst_q\\?\[1\\?\]}}
+                    ingress  west   0    60.0    {{^u_ingress\.} {^u_reset\.}}
 }
