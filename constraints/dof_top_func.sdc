@@ -74,3 +74,15 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 # The synchronizer resolves any arrival time, so hold is not checked on rst_n.
 set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan ports in functional mode
+# ----------------------------------------------------------------------------
+
+# With scan_en held low, scan_in reaches only the deselected scan inputs of the
+# flops, which the equivalence check with scan_en at 0 proves, and scan_out is
+# defined only in shift mode. Both are timed in the shift mode. Slices in the
+# upper rows have their scan pins 240 to 470 um from the die's south edge, over
+# slices where no buffer can stand, so no functional budget can hold there.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
