@@ -499,13 +499,18 @@ Top
 ---
 
 The top places the six slices, all R0, in two columns and three rows, with
-channels of 12 um between them. A strip of about 15 um along the west edge holds
-the ingress and a strip along the east edge the egress. The die is then about
-15 + 335 + 12 + 335 + 15 = 712 um wide and 3 x 210 + 2 x 12 = 654 um tall,
-about 720 x 680 um with its core margins. The top's dispatch bus to the
-east-column slices crosses the west-column slices in their M6 bands, and the
-output of the west-column slices crosses the east-column slices. The top routes
-on M1 to M7.
+channels of 12 um between them. A strip of 30 um along the west edge holds the
+ingress and one along the east edge the egress (15 um strips overflowed beside
+the stream pins). The die is 761.2 x 700.4 um. The top routes on M1 to M7.
+
+A bare wire across a slice (about 342 um) takes 540 to 630 ps at SS, and no
+buffer can stand over a slice, so no register-to-register hop may cross a slice.
+Every cross-die stage is placed in a horizontal channel instead, where its wire
+runs straight and can be buffered. The dispatch to the east column and its
+credits pass one relay stage halfway along the channel, and the output of the
+west column and its credits pass two, the second in the east strip. The egress
+takes its reset through a stage in the channel and one in the east strip, and
+the east-column slices take one more reset stage than the west column.
 
 Power
 =====
@@ -562,7 +567,9 @@ after rst_n falls may sample it in a metastable state. The second edge samples
 it cleanly, and the third cycle is margin for the skew of rst_n against clk.
 
 The synchronizer stretches the internal reset to 16 cycles after the
-synchronized rst_n rises. Each slice enters and leaves reset up to 3 cycles after
+synchronized rst_n rises. The egress leaves reset 2 cycles after the rest of
+the top, through its own stages, and a second two-flop synchronizer of rst_n
+beside it clears the output port from the third edge after rst_n falls. Each slice enters and leaves reset up to 3 cycles after
 the top, so it is in reset together with the top for at least 16 - 3 = 13
 cycles. The longest path in flight between the top and a slice is 3 + 2 = 5
 cycles each way, and a credit round trip 10 cycles. A beat or credit sent just
