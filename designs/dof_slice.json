@@ -72,6 +72,7 @@
       "+test=handover",
       "+test=config",
       "+test=errors",
+      "+test=tables",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },

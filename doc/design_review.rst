@@ -159,7 +159,7 @@ engine: interface.
      - serious
      - The packet waits only for draining stripes, which need no input. The
        open stripe's pixel values are then undefined (interface, section 5.2).
-     - not yet tested: no run sends this sender error
+     - test=errors
    * - 17
      - The top's first placement (runs, R04) showed that one slice width and a
        channel per cycle does not fit 675 ps. An unbuffered wire across a slice

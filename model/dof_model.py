@@ -304,11 +304,13 @@ def config_beats(words, tid=0):
 class StripeRecord:
     """A stripe as the engine sees it, and its expected output beats."""
 
-    def __init__(self, tid, tables, epoch, discarded=False):
+    def __init__(self, tid, tables, epoch, discarded=False, set_index=0):
         self.tid = tid
         self.tables = tables
         self.epoch = epoch
         self.discarded = discarded
+        self.set_index = set_index
+        self.undefined = False
         self.closed = False
         self.pixels = []
         self.beats = []
@@ -371,6 +373,12 @@ class Engine:
     def beat(self, beat):
         if beat.is_config:
             target = 1 - self.current
+
+            # A packet that writes the set of a stripe still open (a sender
+            # error) leaves that stripe's pixel values undefined.
+            for record in self.active.values():
+                if not record.discarded and record.set_index == target:
+                    record.undefined = True
             self.sets[target].write(beat.data & 0xfff, (beat.data >> 12) & 0xffff)
             self.snapshots[target] = None
             if beat.last:
@@ -384,7 +392,7 @@ class Engine:
             running = sum(1 for item in self.active.values() if not item.discarded)
             discarded = running >= self.pipes
             record = StripeRecord(beat.tid, None if discarded else self.snapshot(),
-                                  self.epoch, discarded)
+                                  self.epoch, discarded, self.current)
             self.active[beat.tid] = record
             self.records.append(record)
 
@@ -409,7 +417,7 @@ class Engine:
 
 
 def run_stream(events, pipes_per_slice=PIPES_PER_SLICE):
-    """Stripes in order of their first beat, each with epoch, tid, closed and beats."""
+    """Stripes in order of their first beat, each with epoch, tid, undefined and beats."""
     return Engine(pipes_per_slice).run(events)
 
 
@@ -522,6 +530,16 @@ def self_test():
     # column 11 of TID 3 averages columns 10 to 12: 600 / 3 = 200
     check("set of stripe 2", records[0].beats[0][0] & 0x3ff, 100)
     check("set of stripe 3", records[1].beats[0][0] & 0x3ff, 200)
+
+    # a packet that writes the set of an open stripe leaves its pixels undefined
+    held = stripe_beats(5, flat_stripe(2))
+    after = stripe_beats(6, flat_stripe(1))
+    events = config_beats([(1, 1)]) + held[:10] + config_beats([(2, 2)])
+    events += config_beats([(3, 3)]) + after + held[10:]
+    records = run_stream(events)
+    check("held set", [(record.tid, record.undefined) for record in records],
+          [(5, True), (6, False)])
+    check("held beats", len(records[0].beats), 2 * OUT_BEATS)
 
     # a reset cuts an open stripe: its complete rows may still have left
     events = stripe_beats(4, flat_stripe(3))[:150] + [Reset()]

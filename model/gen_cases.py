@@ -26,6 +26,7 @@ OP_IDLE = 1
 OP_RESET = 2
 OP_READY = 3
 OP_STALL = 4
+OP_WAIT = 5
 OP_SWEEP = 6
 OP_END = 15
 
@@ -35,9 +36,10 @@ READY_BURSTS = 2
 READY_HOLD = 3
 
 # Expected word, 72 bits: kind [71:68], tid [67:62], tuser [61], tlast [60],
-# two pixels [59:0].
+# two pixels [59:0]. A loose beat is checked without its pixels.
 KIND_BEAT = 0
 KIND_EPOCH = 1
+KIND_LOOSE = 2
 KIND_END = 15
 
 STIMULUS_WORDS = 16384
@@ -72,11 +74,22 @@ def stall(probability):
     return Control(OP_STALL, probability)
 
 
-class Sweep(Control):
-    """Stripes sent one beat per turn, with pixels that the testbench draws."""
+def wait_output(first_tid, count, beats, cycles=0):
+    """Hold the input until TIDs first_tid onwards have given this many output beats."""
+    return Control(OP_WAIT, beats | cycles << 16 | (first_tid % 64) << 32 | count << 40)
 
-    def __init__(self, count, height, first_tid, seed):
-        super().__init__(OP_SWEEP, count | height << 8 | first_tid << 16 | seed << 32)
+
+class Sweep(Control):
+    """Stripes sent one beat per turn, with pixels that the testbench draws.
+
+    With a depth offset, the depth plane is a ramp of one code a column and
+    106 a row, so three rows of output hold every depth code.
+    """
+
+    def __init__(self, count, height, first_tid, seed, ramp_offset=None):
+        ramp = ramp_offset is not None
+        super().__init__(OP_SWEEP, count | height << 8 | first_tid << 16
+                         | (ramp_offset or 0) << 24 | seed << 32 | int(ramp) << 64)
         state = seed
         total = height * model.BEATS_PER_LINE
         self.beats = []
@@ -88,10 +101,18 @@ class Sweep(Control):
                     words.append(state)
                 even = words[0] | (words[2] & 0x3f) << 32
                 odd = words[1] | ((words[2] >> 6) & 0x3f) << 32
+                if ramp:
+                    depth = (ramp_offset + 37 * index + model.OUT_COLS * (beat // model.BEATS_PER_LINE)
+                             + 2 * (beat % model.BEATS_PER_LINE))
+                    even = (even & DEPTH_CLEAR) | (depth & 0xff) << 30
+                    odd = (odd & DEPTH_CLEAR) | ((depth + 1) & 0xff) << 30
                 user = ((model.FIRST_MARK if beat == 0 else 0)
                         | (model.LINE_MARK if beat % model.BEATS_PER_LINE == 0 else 0))
                 self.beats.append(Beat(even | odd << 64, user, (first_tid + index) % 64,
                                        int(beat == total - 1)))
+
+
+DEPTH_CLEAR = (1 << 30) - 1
 
 
 def xorshift(state):
@@ -146,8 +167,9 @@ def write_case(directory, name, stream, pipes_per_slice, seed):
         while record.epoch > current_epoch:
             expected.append(KIND_EPOCH << 68)
             current_epoch += 1
+        kind = KIND_LOOSE if record.undefined else KIND_BEAT
         for data, user, last in record.beats:
-            expected.append(KIND_BEAT << 68 | record.tid << 62 | user << 61 | last << 60
+            expected.append(kind << 68 | record.tid << 62 | user << 61 | last << 60
                             | data_60(data))
     while current_epoch < epoch:
         expected.append(KIND_EPOCH << 68)
@@ -574,6 +596,76 @@ def case_config(rng):
     return stream
 
 
+def flat_kernel(rng):
+    """A legal kernel of eleven bands, at most three rows tall.
+
+    Every half-height is 0 or 1, so each field of each entry changes the
+    output of a three-row stripe.
+    """
+    if rng.random() < 0.4:
+        box = (0, rng.randint(0, 1), 11)
+        bands = []
+        for k in range(1, 12):
+            height = rng.randint(0, 1)
+            bands.append((k, height, k - 1, height))
+        return box, bands
+
+    # nested rings that grow by one column a step and by one row once
+    while True:
+        width, height = rng.randint(0, 1), rng.randint(0, 1)
+        box = (width, height, 11)
+        bands = []
+        while len(bands) < 11:
+            steps = []
+            if width < 11:
+                steps.append((width + 1, height))
+            if height < 1:
+                steps.append((width, height + 1))
+                if width < 11:
+                    steps.append((width + 1, height + 1))
+            if not steps:
+                break
+            outer = rng.choice(steps)
+            inner = (rng.randint(width, outer[0]), rng.randint(height, outer[1]))
+            if inner == outer:
+                inner = (width, height)
+            bands.append(outer + inner)
+            width, height = outer
+        if len(bands) == 11:
+            return box, bands
+
+
+def full_tables(rng):
+    """Every word of a set: 256 radii, twelve different kernels, a threshold."""
+    radii = [radius for radius in range(12) for _ in range(22)][:256]
+    rng.shuffle(radii)
+    words = [(depth, over(radii[depth], rng, 0.5) | rng.getrandbits(12) << 4)
+             for depth in range(256)]
+    kernels = []
+    while len(kernels) < 12:
+        kernel = flat_kernel(rng)
+        if kernel not in kernels:
+            kernels.append(kernel)
+    for radius, kernel in enumerate(kernels):
+        words.extend(kernel_words(radius, kernel, rng, garbage=False))
+    words.append((model.THRESHOLD_ADDRESS, rng.randint(120, 230) | rng.getrandbits(8) << 8))
+    rng.shuffle(words)
+    return words
+
+
+def case_tables(rng, pipes):
+    """Both sets filled, then read back through pixels on every pipeline."""
+    stream = [stall(0), ready(READY_ALWAYS)]
+
+    # The first packet writes set 1, whose stripes still run while the second
+    # writes set 0. Every stripe holds all depth codes in its output.
+    for round_index in range(2):
+        stream += packet(full_tables(rng), rng)
+        stream.append(Sweep(pipes, 3, round_index * pipes, rng.getrandbits(32) | 1,
+                            ramp_offset=rng.randrange(256)))
+    return stream
+
+
 def case_errors(rng, pipes):
     """Reused TIDs, first beats on open TIDs, unknown TIDs, a discarded stripe."""
     stream = [stall(12), ready(READY_RANDOM, probability=48)]
@@ -620,10 +712,33 @@ def case_errors(rng, pipes):
     stream.append(Beat(model.pack_data_beat((9, 9, 9, 9), (9, 9, 9, 9)), 0, 5, 1))
     sender.interleave()
     stream += sender.stream
+
+    # TID 20 stays open through the next two packets, and the second of them
+    # writes its set at once (a sender error). TID 21 holds that set too but
+    # has closed, so that packet first waits for it to drain.
+    stream += packet(random_tables(rng, max_bands=4, depths=64), rng)
+    held = stripe(rng, 20, 3)
+    stream += held[:70]
+    stream += stripe(rng, 21, 1)
+    stream += packet(random_tables(rng, max_bands=4, depths=64), rng)
+    stream += stripe(rng, 22, 2)
+    stream += held[70:100]
+    del held[:100]
+    stream += packet(random_tables(rng, max_bands=4, depths=64), rng)
+    sender.add_stripe(20, held)
+    sender.add_stripe(23, stripe(rng, 23, 2))
+    sender.stream = []
+    sender.interleave()
+    stream += sender.stream
     return stream
 
 
-def case_reset(rng):
+def radius_11_tables(rng):
+    """The disc of radius 11 as kernel 0, the radius of every depth code after reset."""
+    return kernel_words(0, disc_kernel(11), rng, garbage=False)
+
+
+def case_reset(rng, pipes):
     """Minimum-length resets in mid-traffic, and traffic right after them."""
     stream = [reset(3, 0), stall(8), ready(READY_RANDOM, probability=40)]
     tid = 0
@@ -661,6 +776,26 @@ def case_reset(rng):
         tid += 1
     sender.interleave()
     stream += sender.stream
+
+    # Resets while every pipeline walks radius-11 kernels, in mid-walk and
+    # within two cycles of the first output beat. Each starts from an idle
+    # engine, so one stripe fills each pipeline, and new stripes follow the
+    # reset at once on the same pipelines. The first of them is a single beat.
+    stream += [wait_output(tid - 3, 3, 3 * 2 * model.OUT_BEATS), ready(READY_ALWAYS), stall(0)]
+    points = [(3 * pipes, rng.randint(5, 40)), (1, 0), (1, 2)]
+    for index, (beats, cycles) in enumerate(points):
+        stream += packet(radius_11_tables(rng), rng)
+        stream.append(Sweep(pipes, 1, tid % 64, rng.getrandbits(32) | 1))
+        stream.append(wait_output(tid, pipes, beats, cycles))
+        tid += pipes
+        stream.append(reset(3, rng.randint(0, 127)))
+        first = tid
+        if index == 0:
+            stream += stripe(rng, tid % 64, 1, width_beats=1)
+            tid += 1
+        stream.append(Sweep(pipes, 1, tid % 64, rng.getrandbits(32) | 1))
+        tid += pipes
+        stream.append(wait_output(first, tid - first, (tid - first) * model.OUT_BEATS))
     return stream
 
 
@@ -674,13 +809,14 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     options = parser.parse_args()
-    shared = [("heights", 4, case_heights), ("config", 5, case_config), ("reset", 7, case_reset)]
+    shared = [("heights", 4, case_heights), ("config", 5, case_config)]
     for name, seed, builder in shared:
         report(options.out, name, builder(random.Random(seed)), 2, seed)
     for pipes_per_slice in (2, 1):
         pipes = model.num_pipes(pipes_per_slice)
         cases = [("workload", 1, case_workload), ("handover", 3, case_handover),
-                 ("errors", 6, case_errors)]
+                 ("errors", 6, case_errors), ("tables", 8, case_tables),
+                 ("reset", 7, case_reset)]
         cases += [(f"random_s{seed}", seed, case_random) for seed in (1, 2, 3)]
         for name, seed, builder in cases:
             rng = random.Random(seed * 1000 + pipes)

@@ -6,6 +6,8 @@
 BENCH_PERIOD_NS ?= 0.704
 BENCH_TIMEOUT   ?= 300
 BENCH_JOBS      ?= 4
+BENCH_DIR       ?= build/bench
+BENCH_P1_DIR    ?= build/bench-p1
 
 # one run per entry, commas standing for spaces between plusargs
 BENCH_RUNS ?= test=workload \
@@ -16,6 +18,7 @@ BENCH_RUNS ?= test=workload \
               test=handover \
               test=config \
               test=errors \
+              test=tables \
               test=reset,verilator+rand+reset+2,verilator+seed+11
 
 BENCH_RTL     = rtl/dof_pkg.sv $(filter-out rtl/dof_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -38,24 +41,24 @@ bench-cases:
 # Builds
 # ----------------------------------------------------------------------------
 
-build/bench/dof_tb: $(BENCH_RTL) $(BENCH_SOURCES)
-	mkdir -p build/bench
-	verilator $(BENCH_FLAGS) --Mdir build/bench/obj -o ../dof_tb $(BENCH_RTL) $(BENCH_SOURCES)
+$(BENCH_DIR)/dof_tb: $(BENCH_RTL) $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o ../dof_tb $(BENCH_RTL) $(BENCH_SOURCES)
 
 # The six-pipeline engine is built from a copy of the RTL with one constant
 # changed, so rtl/ itself always holds the planned size.
-build/bench-p1/dof_tb: $(BENCH_RTL) $(BENCH_SOURCES)
-	rm -rf build/bench-p1/rtl
-	mkdir -p build/bench-p1/rtl
-	cp rtl/*.sv build/bench-p1/rtl/
-	sed -i -E 's/(PIPES_PER_SLICE[[:space:]]*=[[:space:]]*)2;/\11;/' build/bench-p1/rtl/dof_pkg.sv
-	grep -Eq 'PIPES_PER_SLICE[[:space:]]*=[[:space:]]*1;' build/bench-p1/rtl/dof_pkg.sv
-	verilator $(BENCH_FLAGS) --Mdir build/bench-p1/obj -o ../dof_tb \
-	  $(patsubst rtl/%,build/bench-p1/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES)
+$(BENCH_P1_DIR)/dof_tb: $(BENCH_RTL) $(BENCH_SOURCES)
+	rm -rf $(BENCH_P1_DIR)/rtl
+	mkdir -p $(BENCH_P1_DIR)/rtl
+	cp rtl/*.sv $(BENCH_P1_DIR)/rtl/
+	sed -i -E 's/(PIPES_PER_SLICE[[:space:]]*=[[:space:]]*)2;/\11;/' $(BENCH_P1_DIR)/rtl/dof_pkg.sv
+	grep -Eq 'PIPES_PER_SLICE[[:space:]]*=[[:space:]]*1;' $(BENCH_P1_DIR)/rtl/dof_pkg.sv
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_P1_DIR)/obj -o ../dof_tb \
+	  $(patsubst rtl/%,$(BENCH_P1_DIR)/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES)
 
-bench-build: build/bench/dof_tb
+bench-build: $(BENCH_DIR)/dof_tb
 
-bench-p1-build: build/bench-p1/dof_tb
+bench-p1-build: $(BENCH_P1_DIR)/dof_tb
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -85,8 +88,8 @@ define bench_runs
 	exit $$failed
 endef
 
-bench: build/bench/dof_tb
-	$(call bench_runs,build/bench)
+bench: $(BENCH_DIR)/dof_tb
+	$(call bench_runs,$(BENCH_DIR))
 
-bench-p1: build/bench-p1/dof_tb
-	$(call bench_runs,build/bench-p1)
+bench-p1: $(BENCH_P1_DIR)/dof_tb
+	$(call bench_runs,$(BENCH_P1_DIR))

@@ -21,6 +21,7 @@ module dof_tb;
   localparam logic [3:0] OP_RESET  = 4'd2;
   localparam logic [3:0] OP_READY  = 4'd3;
   localparam logic [3:0] OP_STALL  = 4'd4;
+  localparam logic [3:0] OP_WAIT   = 4'd5;
   localparam logic [3:0] OP_SWEEP  = 4'd6;
   localparam logic [3:0] OP_END    = 4'd15;
 
@@ -31,6 +32,7 @@ module dof_tb;
 
   localparam logic [3:0] KIND_BEAT  = 4'd0;
   localparam logic [3:0] KIND_EPOCH = 4'd1;
+  localparam logic [3:0] KIND_LOOSE = 4'd2;
   localparam logic [3:0] KIND_END   = 4'd15;
 
   localparam int RESET_CYCLES    = 8;
@@ -45,6 +47,13 @@ module dof_tb;
   // Until then the builder fills the free half of the row window at the full
   // input rate, which is no steady state.
   localparam int STEADY_BEATS    = (WINDOW_ROWS / 2) * OUT_BEATS;
+
+  // The specification's limit is 25 cycles per input pixel in each pipeline,
+  // 681 Mpix/s for twelve pipelines at 0.704 ns. It is scaled by the pipeline
+  // count and by 0.704 / period_ns, so it holds in cycles at any period.
+  localparam real RATE_LIMIT_MPIX = 681.0;
+  localparam real RATE_PERIOD_NS  = 0.704;
+  localparam int  RATE_PIPES      = 12;
 
   // ==========================================================================
   // Design
@@ -97,6 +106,7 @@ module dof_tb;
   real   period_ns = 1.0;
   string test_name = "workload";
   string case_name = "";
+  string case_dir  = "tests/cases";
   int    seed      = 1;
 
   initial begin
@@ -122,6 +132,7 @@ module dof_tb;
   int outstanding      = 0;
   int received         = 0;
   int received_total   = 0;
+  int unchecked_total  = 0;
   int tids_steady      = 0;
 
   int unsigned cycle         = 0;
@@ -189,6 +200,14 @@ module dof_tb;
     end
   endfunction
 
+  function automatic bit file_present(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
   function automatic string pixel_text(logic [29:0] pixel);
     return $sformatf("(%0d %0d %0d)", pixel[9:0], pixel[19:10], pixel[29:20]);
   endfunction
@@ -205,7 +224,9 @@ module dof_tb;
     outstanding = 0;
     received    = 0;
     tids_steady = 0;
-    while (expected_pointer < EXPECTED_WORDS && expected[expected_pointer][71:68] == KIND_BEAT) begin
+    while (expected_pointer < EXPECTED_WORDS
+           && (expected[expected_pointer][71:68] == KIND_BEAT
+               || expected[expected_pointer][71:68] == KIND_LOOSE)) begin
       int tid;
       tid = int'(expected[expected_pointer][67:62]);
       next_beat[expected_pointer] = -1;
@@ -277,6 +298,11 @@ module dof_tb;
         data   = {2'b00, entry[59:30], 2'b00, entry[29:0]};
         row    = position[tid] / OUT_BEATS;
         column = HALO_COLS + 2 * (position[tid] % OUT_BEATS);
+        // a stripe whose set was rewritten while it was open has undefined pixels
+        if (entry[71:68] == KIND_LOOSE) begin
+          data = m_axis_tdata;
+          unchecked_total++;
+        end
         if (m_axis_tdata != data || m_axis_tuser != entry[61] || m_axis_tlast != entry[60])
           fail($sformatf("TID %0d row %0d column %0d: got %s %s tuser %0d tlast %0d, expected %s %s tuser %0d tlast %0d",
                          tid, row, column,
@@ -389,18 +415,25 @@ module dof_tb;
     idle_inputs();
   endtask
 
-  // stripes sent one beat per turn, pixels drawn from a seeded xorshift
+  // Stripes are sent one beat per turn, with pixels drawn from a seeded
+  // xorshift. With the ramp flag, the depth instead steps by one a column and
+  // by 106 a row, so any three rows of output hold all 256 depth codes.
   task automatic send_sweep(logic [75:0] payload);
     int unsigned count;
     int unsigned height;
     int unsigned first_tid;
+    int unsigned offset;
     int unsigned state;
+    bit          ramp;
     int unsigned draws [3];
+    int unsigned depth;
     logic [91:0] word;
     count     = int'(payload[7:0]);
     height    = int'(payload[15:8]);
     first_tid = int'(payload[21:16]);
+    offset    = int'(payload[31:24]);
     state     = int'(payload[63:32]);
+    ramp      = payload[64];
     for (int beat = 0; beat < height * BEATS_PER_LINE; beat++) begin
       for (int stripe = 0; stripe < count; stripe++) begin
         for (int draw_index = 0; draw_index < 3; draw_index++) begin
@@ -415,6 +448,12 @@ module dof_tb;
         word[83:78] = TID_BITS'(first_tid + stripe);
         word[75:38] = {draws[2][11:6], draws[1]};
         word[37:0]  = {draws[2][5:0], draws[0]};
+        if (ramp) begin
+          depth = offset + 37 * stripe + OUT_COLS * (beat / BEATS_PER_LINE)
+                  + 2 * (beat % BEATS_PER_LINE);
+          word[37:30] = 8'(depth);
+          word[75:68] = 8'(depth + 1);
+        end
         send_beat(word);
       end
     end
@@ -431,6 +470,20 @@ module dof_tb;
     rst_n = 1'b1;
     @(negedge clk);
     wait_ready();
+  endtask
+
+  // hold the input until a run of TIDs has given some output, then a few cycles
+  task automatic wait_output(logic [75:0] payload);
+    int total;
+    first_after_reset = 1'b0;
+    forever begin
+      total = 0;
+      for (int index = 0; index < int'(payload[45:40]); index++)
+        total += taken[(int'(payload[37:32]) + index) % 64];
+      if (total >= int'(payload[15:0])) break;
+      @(negedge clk);
+    end
+    repeat (int'(payload[31:16])) @(negedge clk);
   endtask
 
   task automatic wait_ready();
@@ -450,27 +503,41 @@ module dof_tb;
   endtask
 
   initial begin : driver
-    int index;
-    int length;
+    int    index;
+    int    length;
+    string stimulus_file;
+    string expected_file;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + 1);
 
     // vectors that depend on the pipeline count come in two versions
     case (test_name)
       "random":                        case_name = $sformatf("random_s%0d_p%0d", seed, PIPES_PER_SLICE);
-      "workload", "handover", "errors": case_name = $sformatf("%s_p%0d", test_name, PIPES_PER_SLICE);
-      "heights", "config", "reset":    case_name = test_name;
+      "workload", "handover", "errors", "tables", "reset":
+        case_name = $sformatf("%s_p%0d", test_name, PIPES_PER_SLICE);
+      "heights", "config":
+        case_name = test_name;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
+        disable driver;
       end
     endcase
     for (int word = 0; word < STIMULUS_WORDS; word++) stimulus[word] = {OP_END, 88'd0};
     for (int word = 0; word < EXPECTED_WORDS; word++) expected[word] = {KIND_END, 68'd0};
-    $readmemh($sformatf("tests/cases/%s.in.hex", case_name), stimulus);
-    $readmemh($sformatf("tests/cases/%s.out.hex", case_name), expected);
+    // a missing file would leave an empty case that passes
+    stimulus_file = $sformatf("%s/%s.in.hex", case_dir, case_name);
+    expected_file = $sformatf("%s/%s.out.hex", case_dir, case_name);
+    if (!file_present(stimulus_file) || !file_present(expected_file)) begin
+      $display("BENCH FAIL %s: no vector files %s and %s", case_name, stimulus_file, expected_file);
+      $finish;
+      disable driver;
+    end
+    $readmemh(stimulus_file, stimulus);
+    $readmemh(expected_file, expected);
     for (int tid = 0; tid < 64; tid++) pending[tid] = 0;
     $display("dof_tb: case %s, period %0.3f ns, %0d pipelines", case_name, period_ns, NUM_PIPES);
 
@@ -503,6 +570,7 @@ module dof_tb;
         OP_RESET: apply_reset(int'(word[15:0]), int'(word[23:16]));
         OP_READY: set_ready(word[75:0]);
         OP_STALL: stall_probability = int'(word[7:0]);
+        OP_WAIT:  wait_output(word[75:0]);
         OP_SWEEP: send_sweep(word[75:0]);
         default: fail($sformatf("bad stimulus word %0d", index - 1));
       endcase
@@ -520,13 +588,19 @@ module dof_tb;
       if (!window_closed)
         fail("no steady-state window: a stripe ended before every pipeline produced output");
       else begin
+        real rate;
+        real limit;
+        rate  = 2.0 * window_beats * 1000.0 / ((window_end - window_start) * period_ns);
+        limit = RATE_LIMIT_MPIX * (real'(NUM_PIPES) / RATE_PIPES) * (RATE_PERIOD_NS / period_ns);
         $display("dof_tb: window from cycle %0d to %0d, %0d beats taken", window_start,
                  window_end, window_beats);
-        $display("FIGURE mpix_per_s %0.1f",
-                 2.0 * window_beats * 1000.0 / ((window_end - window_start) * period_ns));
+        $display("FIGURE mpix_per_s %0.1f", rate);
+        if (rate < limit)
+          fail($sformatf("rate %0.1f Mpix/s is below the limit of %0.1f Mpix/s", rate, limit));
       end
     end
-    $display("dof_tb: %0d output beats checked in %0d cycles", received_total, cycle);
+    $display("dof_tb: %0d output beats checked in %0d cycles, %0d of them without pixel values",
+             received_total, cycle, unchecked_total);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", case_name, errors);
     $finish;
