@@ -104,7 +104,9 @@ The engine has 28 scan chains: 4 in each slice and 4 in the top. Their inputs
 and outputs are on the south edge. Shift runs at up to 200 MHz with scan_en and
 scan_mode high, and the shift mode has its own SDC. scan_en is also the test
 enable of the engine's clock gates. scan_mode high holds the internal reset
-inactive, so rst_n has no effect in test mode.
+inactive, so rst_n has no effect in test mode. The scan ports are timed in the
+shift mode only: scan_out is defined only while shifting, and scan_in has no
+effect while scan_en is low.
 
 Stripe fetch
 ============
