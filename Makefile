@@ -139,8 +139,6 @@ route-slice: $(SLICE)/5_route.odb
 
 layout-slice: place-slice
 
-final-slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
-
 # The GDS is streamed by KLayout from the final DEF, with the kit's cell
 # layouts in place of the LEF views.
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/slice/gds.py
@@ -157,6 +155,8 @@ SLICE_VIEWS := $(SLICE)/views/dof_slice.lef $(addprefix $(SLICE)/views/dof_slice
 VIEW_STAGE  ?= $(if $(filter final-slice,$(MAKECMDGOALS))$(wildcard $(SLICE)/6_final.odb),6_final,3_place)
 
 views-slice: $(SLICE_VIEWS)
+
+final-slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
 
 $(SLICE)/views.sha: $(SLICE)/$(VIEW_STAGE).odb flow/slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC) FORCE
 	$(call record_inputs,VIEW_STAGE=$(VIEW_STAGE) PERIOD=$(PERIOD) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
@@ -178,7 +178,7 @@ FORCE:
 # Layout checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-floorplan-fault check-flow-slack early ci
+.PHONY: check-floorplan check-floorplan-fault check-flow-slack check-route-slice early ci
 
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 
@@ -201,8 +201,19 @@ check-floorplan-fault: $(SLICE)/2_floorplan.odb
 	grep -q "^FAIL  macro rows and orientation" build/faults/turned_macro.log
 
 check-flow-slack: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	python3 scripts/check_flow_slack.py dof_slice $(SLICE)/reports/3_place.rpt
-	python3 scripts/check_flow_slack.py dof_top $(TOP)/reports/3_place.rpt
+	python3 scripts/check_flow_slack.py place_setup_dof_slice $(SLICE)/reports/3_place.rpt \
+	  "Worst setup slack, flow period"
+	python3 scripts/check_flow_slack.py place_setup_dof_top $(TOP)/reports/3_place.rpt \
+	  "Worst setup slack, flow period"
+
+# The routed slice: router violations, and setup and hold at its corners
+check-route-slice: $(SLICE)/6_final.odb
+	python3 scripts/check_flow_slack.py route_drc_dof_slice $(SLICE)/reports/5_route.rpt \
+	  "Router violations" --count
+	python3 scripts/check_flow_slack.py route_setup_dof_slice $(SLICE)/reports/6_final.rpt \
+	  "Worst setup slack, SS"
+	python3 scripts/check_flow_slack.py route_hold_dof_slice $(SLICE)/reports/6_final.rpt \
+	  "Worst hold slack, FF"
 
 # Constraints, exceptions and taps of each placed level, in every mode and corner
 early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
@@ -221,6 +232,8 @@ ci:
 	signoff run signoff/dof_slice.toml --only lock,design,bench --out build/signoff/ci-dof_slice-function
 	$(MAKE) layout-slice views-slice
 	$(MAKE) layout-top
+	$(MAKE) final-slice
+	$(MAKE) check-route-slice
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault check-flow-slack
 	$(MAKE) equiv-slice equiv-top

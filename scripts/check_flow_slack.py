@@ -1,45 +1,53 @@
 # ============================================================================
 # check_flow_slack.py
-# Flow slack against the pending list
+# Flow figures against the pending list
 # ============================================================================
 #
-# python3 scripts/check_flow_slack.py LEVEL STAGE_SUMMARY [PENDING]
-# Negative setup slack at the flow period fails unless signoff/pending holds a
-# row 'flow_slack_LEVEL'. A row with no miss under it fails too.
+# python3 scripts/check_flow_slack.py KEY SUMMARY LABEL [--count] [--pending FILE]
+# The figure on the summary line LABEL fails when it is negative (a slack) or,
+# with --count, above zero (a violation count), unless signoff/pending holds a
+# row KEY. A row with no miss under it fails too.
 
 import re
 import sys
 
 
 def main(argv):
-    if len(argv) < 3:
-        print("usage: check_flow_slack.py LEVEL STAGE_SUMMARY [PENDING]")
+    words = argv[1:]
+    count = "--count" in words
+    words = [word for word in words if word != "--count"]
+    pending = "signoff/pending"
+    if "--pending" in words:
+        index = words.index("--pending")
+        pending = words[index + 1]
+        del words[index:index + 2]
+    if len(words) != 3:
+        print("usage: check_flow_slack.py KEY SUMMARY LABEL [--count] [--pending FILE]")
         return 2
-    level, summary = argv[1], argv[2]
-    pending = argv[3] if len(argv) > 3 else "signoff/pending"
+    key, summary, label = words
     try:
         text = open(summary).read()
     except OSError as error:
-        print(f"FLOW SLACK FAIL {level}: {error}")
+        print(f"FLOW CHECK FAIL {key}: {error}")
         return 1
-    found = re.search(r"^Worst setup slack, flow period\s+(-?[\d.]+) ps", text, re.M)
+    found = re.search(rf"^{re.escape(label)}\s+(-?[\d.]+)", text, re.M)
     if not found:
-        print(f"FLOW SLACK FAIL {level}: no worst slack line in {summary}")
+        print(f"FLOW CHECK FAIL {key}: no line '{label}' in {summary}")
         return 1
-    slack = float(found.group(1))
+    value = float(found.group(1))
+    missed = value > 0 if count else value < 0
     try:
         rows = [line.split()[0] for line in open(pending) if line.strip() and not line.startswith("#")]
     except OSError:
         rows = []
-    listed = f"flow_slack_{level}" in rows
-    if slack < 0 and not listed:
-        print(f"FLOW SLACK FAIL {level}: {slack:.1f} ps, not listed in {pending}")
+    listed = key in rows
+    if missed and not listed:
+        print(f"FLOW CHECK FAIL {key}: {label} {value:g}, not listed in {pending}")
         return 1
-    if slack >= 0 and listed:
-        print(f"FLOW SLACK FAIL {level}: {slack:.1f} ps meets the period, so its pending row must go")
+    if not missed and listed:
+        print(f"FLOW CHECK FAIL {key}: {label} {value:g} is met, so its pending row must go")
         return 1
-    state = "listed as pending" if listed else "met"
-    print(f"FLOW SLACK PASS {level}: {slack:.1f} ps ({state})")
+    print(f"FLOW CHECK PASS {key}: {label} {value:g} ({'listed as pending' if listed else 'met'})")
     return 0
 
 

@@ -15,6 +15,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# The scan enable reaches every flop but is held constant by case analysis
+# in both modes, so repair_design passes it by. The case analysis is lifted
+# for the repair, so that the enable gets its buffer tree.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+read_constraints
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
