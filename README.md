@@ -3,61 +3,78 @@
 The depth-of-field (bokeh) engine of a phone camera ISP blurs video by depth.
 It builds a summed-area table of each 128-column stripe and forms every output
 pixel as the normalized sum of a disc of boxes, dropping bands that are nearer
-than the centre by more than a threshold. Twelve pipelines, two in each of six
+than the center by more than a threshold. Twelve pipelines, two in each of six
 hardened slices (`dof_slice`), share one AXI4-Stream input and output at the
 top level (`dof_top`). The design targets ASAP7 at 1.42 GHz (A0), and
 1.48 GHz (B0) by timing ECO on the A0 databases.
 
-![Placed slice: pipeline 0 blue, pipeline 1 green, table sets orange, macros grey, M6 bands kept for the top yellow](doc/images/dof_slice_place.png)
+![Routed slice: pipeline 0 blue, pipeline 1 green, table sets orange, macros dark grey, M6 bands kept for the top yellow](doc/images/dof_slice_route.png)
 
-**Status: not signed off.** Both levels are placed. Neither level is routed
-yet, and no whole sign-off run has been made. See "Open items" below.
+**Status: not signed off.** Both levels are placed and meet placed timing at
+675 ps. The slice is routed with no router violation, and its whole sign-off
+run passed every check but slack (hold on input-port paths, -17 ps at FF) and
+electrical (scan_en slew), before it ended without a verdict. The top is not
+routed. There are no B0 ECO scripts yet.
 
 ## Targets and results
 
-The figures below come from commit `FIGURES_COMMIT`. Each names the run that
-made it (runs/README.rst).
+Unless a row names another run, the figures come from the CI run R10 on a
+clean checkout of commit 2264905 (runs/README.rst). Placement figures use
+ideal clocks and estimated parasitics. Figures that rest on the SRAM's
+typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate (FIGURE mpix_per_s, 0.704 ns) | at least 681 Mpix/s | 797.3 Mpix/s | bench test=workload, sign-off bench group |
-| Slice placed setup slack at 675 ps (B0), SS, OCV | at least -34 ps | +8.2 ps | R03 |
-| Slice placed setup slack at 704 ps (A0) | at least 0 | +29.7 ps | R03 |
-| Top placed setup slack at 675 ps | at least -34 ps | -532 ps (open) | R04 |
-| Slice cells after synthesis | 104,000 x 1.5 | 46,010 | R01 |
-| Top cells after synthesis | 44,000 x 1.5 | 8,087 | R01 |
-| Slice starting utilization, outline | 58%, about 1.6:1 | 57.4%, 342.4 x 216.0 um (1.585) | R02 |
-| SLVT share, slice (placed) | at most 32% | 12.6% | R03 |
-| Static IR drop, slice (placement estimate) | at most 1.0% | 0.91% (estimate) | R03 |
-| Static IR drop, top (placement estimate) | at most 1.5% | 0.48% (estimate) | R04 |
-| Routing, DRC, LVS, sign-off timing | SIGNOFF PASS | not run yet | |
-
-Figures at placement use ideal clocks and estimated parasitics. Figures that
-rest on the SRAM's typical-only timing view are estimates.
+| Sustained rate (FIGURE mpix_per_s, 0.704 ns) | at least 681 Mpix/s | 797.3 Mpix/s | R10, bench test=workload |
+| Slice placed setup slack at 704 ps (A0), SS, OCV | at least 0 | +31.6 ps | R10 |
+| Slice placed setup slack at 675 ps (B0) | at least -34 ps | +11.0 ps | R10 |
+| Top placed setup slack at 675 ps (trial global route) | at least -34 ps | +46.0 ps | R10 |
+| Slice routed setup slack at 704 ps, SS | at least 0 | -21.7 ps (open) | R11 |
+| Slice routed hold slack, FF | at least 0 | -23.9 ps (open) | R11 |
+| Slice sign-off hold slack, FF / TT / SS | at least 0 | -17.1 / -14.6 / -9.7 ps (open) | R12 |
+| Slice router DRC violations | 0 | 0 | R11 |
+| Slice static IR drop (VDD, sign-off, 175 mW) | at most 1.0% | 0.44% | R12 |
+| Top static IR drop at placement (estimate) | at most 1.5% | 0.43% | R10 |
+| Slice cells after synthesis | at most 156,000 | 46,010 | R10 |
+| Top cells after synthesis | at most 66,000 | 9,294 | R10 |
+| Slice starting utilization and outline | 58%, about 1.6:1 | 57.9%, 342.4 x 216.0 um (1.585) | R10 |
+| SLVT share, routed slice | at most 32% | 11.2% | R11 |
+| Equivalence, last netlist against RTL | proved | proved at both levels | R10 |
+| Whole sign-off, both levels | SIGNOFF PASS | not reached | |
 
 ## Open items
 
-The open items are listed in signoff/pending with their figures. In short:
+The open items stand in signoff/pending with their figures:
 
-- The top misses placed timing at 675 ps by 532 ps, on the reset fan-out from
-  the west strip to the egress and on wires that cross a whole slice in one
-  cycle. The RTL needs relay registers in the centre channel and a local reset
-  stage in the egress.
-- Clock trees, routing, GDS, hand-off views and whole sign-off runs have not
-  been made at either level. The B0 ECO scripts do not exist yet.
+- The slice's input-port paths miss setup (-21.7 ps at SS) and hold (-23.9 ps
+  at FF) after routing. The input budget leaves about 85 ps once OCV is
+  applied to 320 ps of clock latency, so a hold buffer there costs setup.
+- 52 pins of the slice's scan_en buffer tree exceed the 320 ps slew limit, and
+  in_valid has no port buffer.
+- The slice's SRAM clock pins are balanced with the registers instead of
+  reaching them 40 ps early as planned. Hold into the macros is met by buffers.
+- The top is placed but has no clock tree or routing, and no whole sign-off
+  run. The B0 ECO scripts, the hand-off views of the top and `make signoff`
+  do not exist yet.
+- Three mutants survive (a reset value of the accumulator, the sequencer's
+  reset, one bubble in the builder). Each is argued unobservable at the ports
+  in runs/README.rst, record R09.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
+took about 60 minutes on this machine under load, against an aim of 30, most
+of it in the mutation run.
 
 | Target | What it does |
 |---|---|
-| `make ci` | lock, design, bench and mutants; both layouts through placement; early sign-off; floorplan, scan and flow-slack checks |
+| `make ci` | lock, design, bench and mutants; both levels through placement and the slice through routing and GDS; early sign-off; floorplan, scan, flow-slack and routed-slack checks; equivalence; four-state reset check; scan flush; each own check on a damaged copy |
 | `make bench`, `make bench-p1` | the testbench at 12 pipelines, and at 6 (PIPES_PER_SLICE = 1) |
-| `make layout-slice views-slice` | the slice from synthesis through placement, and its abstract and timing views |
+| `make layout-slice views-slice` | the slice from synthesis through placement, and its views |
+| `make final-slice` | the slice through clock tree, routing, fill, GDS and final views |
 | `make layout-top` | the top from synthesis through placement (after the slice views exist) |
-| `make check-floorplan` | placed layouts against the floorplan and scan plan |
-| `make pictures` | the layout pictures in doc/images |
+| `make equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top` | the project's own checks |
+| `make pictures pictures-routed` | the layout pictures in doc/images |
 
 The project needs the installed `signoff` command (its sign-off), the tools
 listed in tools/README.rst (synthesis, place and route, simulation,
@@ -71,3 +88,4 @@ folder outside the checkout.
 - doc/design_review.rst: the review findings and the test or run covering each
 - doc/integration.rst: notes for chip integration
 - runs/README.rst: the table of runs and the records of the runs that decided something
+- tools/README.rst: the tools, their versions and the step each runs
