@@ -9,23 +9,27 @@ Table of runs
 
 The runs are listed in the following table. Slack is setup slack at SS with 5%
 OCV and 20 ps of uncertainty, with ideal clocks at placement. Hold is at the
-same stage. A dash means the stage did not give the figure. Runs R01 to R07
-were made on working trees while the files were written. The commit named is
+same stage. A dash means the stage did not give the figure. Runs R01 to R09
+and R11 to R12 were made on working trees while the files were written. The commit named is
 the first that holds the scripts of the run, and the RTL may differ from it in
 the top logic.
 
-=====  =========  ==========  ===========  ============  ==========  ========  =====  =================  ==========
-Run    Level      Stage       WNS (ps)     TNS (ps)      Hold (ps)   Overflow  DRC    Cells, area        Commit
-=====  =========  ==========  ===========  ============  ==========  ========  =====  =================  ==========
-R01    both       synthesis   -107 (est.)  --            --          --        --     46,010 / 8,087     6c7b68c
-R02    dof_slice  floorplan   --           --            --          --        --     57.4% start util.  6c7b68c
-R03    dof_slice  placement   +8.2 at 675  0             --          none      --     63,841 placed      6c7b68c
-R04    dof_top    placement   -532 at 675  -454,000      +9          --        --     11,538 placed      42790f3
-R05    both       bench       --           --            --          --        --     9 of 9 runs fail   1d19ac0
-R06    dof_slice  placement   -997         --            --          --        --     no rows in         6c7b68c
-                                                                                      channels
-R07    dof_top    placement   --           --            --          229%      --     15 um strips       42790f3
-=====  =========  ==========  ===========  ============  ==========  ========  =====  =================  ==========
+===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
+Run  Level      Stage      WNS (ps)       TNS (ps)  Hold (ps)   Overflow  DRC  Cells, area          Commit
+===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
+R01  both       synthesis  -107 (est.)    --        --          --        --   46,010 / 8,087       6c7b68c
+R02  dof_slice  floorplan  --             --        --          --        --   57.4% start util.    6c7b68c
+R03  dof_slice  placement  +8.2 at 675    0         --          none      --   63,841 placed        6c7b68c
+R04  dof_top    placement  -532 at 675    -454,000  +9          --        --   11,538 placed        42790f3
+R05  both       bench      --             --        --          --        --   9 of 9 runs fail     1d19ac0
+R06  dof_slice  placement  -997           --        --          --        --   no rows in channels  6c7b68c
+R07  dof_top    placement  --             --        --          229%      --   15 um strips         42790f3
+R08  dof_top    placement  +62.6 at 675   0         +4.6        --        --   channel stages       6d9328c
+R09  both       mutants    --             --        --          --        --   3 survivors          2264905
+R10  both       CI         +31.6 / +46.0  0         --          none      --   46,010 / 9,294       2264905
+R11  dof_slice  route      -21.7 at 704   -357.6    -23.9 (FF)  0         0    60,567, SLVT 11.2%   0906db8
+R12  dof_slice  sign-off   met at SS      --        -17.1 (FF)  --        0    no verdict           0906db8
+===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 
 Records
 =======
@@ -122,3 +126,113 @@ With 15 um strips the ingress and egress stretched over 120 um along the edges,
 and the trial global route reached 229% of capacity beside the stream pins.
 The strips are now 30 um wide, which widens the die from about 720 to 761 um
 (R04).
+
+R08 Top with channel stages
+---------------------------
+
+The RTL now keeps every cross-die hop inside a horizontal channel (review
+finding 17): one relay stage for the east column's dispatch and credits, two
+for the west column's output, local reset stages for the egress and the east
+column, and a second synchronizer for the egress port. The scan ports are
+timed in shift mode only. The placed top then meets 675 ps, as the following
+table shows.
+
+=====================================================  ===============  ==========
+Cause                                                  Before (R04)     After
+=====================================================  ===============  ==========
+reset from the west strip to the egress                -532 ps          +70 ps
+slice-wide crossings                                   -190 to -350 ps  +2 ps
+egress output and round robin                          -260 ps          +36 ps
+release relay                                          -234 ps          +54 ps
+ingress pipeline decision                              -205 ps          met
+scan ports in functional mode                          -262 ps          not timed
+=====================================================  ===============  ==========
+
+The stage summary reads ``Worst setup slack, flow period 62.6 ps`` with no
+negative slack, and hold at placement is +4.6 ps.
+
+R09 Mutation run and the survivors
+----------------------------------
+
+The mutation run of the top's testbench passed its bars, with seven survivors.
+Better tests then caught four of them: a run that reads every table word back
+through pixels (test=tables) caught three table-word enables stuck at 1, and
+resets during kernel walks caught the sequencer's reset stuck inactive in one
+pipeline. Three survive, and the reasoning for each follows.
+
+* A reset value of one accumulator bit: every pixel loads its centered box into
+  the accumulator before any output uses it, so no port sees the value.
+* The sequencer's reset stuck inactive for one pixel slot's stripe_last: the
+  register reloads through its clock gate in every reset cycle from inputs
+  that hold their reset values, so a reset of the specified length ends with
+  the right value.
+* One extra bubble in the builder's write loop: the workload still measures
+  797.2 Mpix/s against 797.3, because the kernel walks hide it. The
+  specification sets only the 25-cycle limit, which the run checks.
+
+The slice's own whole run (R12) drew four other survivors (a table-word clock
+gate, the slice arbiter's last grant, one table bit, an output FIFO reset).
+They have no better test yet.
+
+R10 CI on a clean checkout
+--------------------------
+
+The CI target ran on a clean checkout of commit 2264905 with an empty HOME and
+passed in about 48 minutes under load, 32 of them in the mutation run. The
+slice placed at +31.6 ps at 704 ps and +11.0 ps at 675 ps, and the top at
++46.0 ps at 675 ps. Both early sign-off runs gave SIGNOFF PARTIAL with lock,
+placement, sdc, constrained and exceptions passing. Equivalence proved both
+placed netlists equal to the RTL, the four-state run showed no unknown control
+output after reset, and all 28 scan chains flushed. Each own check failed as
+expected on its damaged copy.
+
+R11 Routed slice
+----------------
+
+The slice went through the clock tree, repair, global and detailed routing,
+fill and GDS in about 8 minutes on 8 threads. The stage summary reads:
+
+.. code-block:: text
+
+   Router violations                   0
+   Worst setup slack, SS                     -21.7 ps
+   Worst hold slack, FF                      -23.9 ps
+   Standard cells                            60567
+   Cells in SL                                11.2 %
+
+The clock tree has about 440 buffers, 306 to 324 ps of latency at SS and 18 ps
+of skew, with clock slew at the registers under 55 ps. About 5,700 hold
+buffers were added, mostly for the SRAMs' 50 ps hold. Every remaining miss is
+on an input-port path. Input delays count from the mean clock arrival, so the
+5% derate on about 320 ps of clock latency costs about 33 ps on each side and
+leaves about 85 ps for the input path at SS, while hold at FF needs 35 to 42
+ps. A fix for one breaks the other. The plan's SRAM clock lead of 40 ps was
+tried by hanging the macros on earlier tree nets, but the resistive M5 made
+them later, not earlier, so the tree now balances them with the registers.
+These items are open.
+
+R12 Whole sign-off of the routed slice
+--------------------------------------
+
+The whole sign-off run of the routed slice ended after its power check and
+during the VSS drop analysis, without a verdict, so it is not a sign-off
+result. Its lines read:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   10 of 13 items passed
+   FAIL  slack        30 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+
+Slack fails on hold only, all on input-port paths: -17.1 ps at FF (in_data[52]
+to data_q[52], 94 endpoints), -14.6 ps at TT and -9.7 ps at SS. Electrical
+fails on 52 pins of the scan_en buffer tree at up to 355 ps of slew against
+320 ps, and on in_valid, which meets logic with no port buffer. The VDD drop
+was 0.44% at 175 mW. DRC counted 90,476 markers in 12 rules that stock blocks
+also break, on 154 of 770 windows.
