@@ -19,7 +19,7 @@ routed. There are no B0 ECO scripts yet.
 ## Targets and results
 
 Unless a row names another run, the figures come from the CI run R10 on a
-clean checkout of commit 2264905 (runs/README.rst). Placement figures use
+clean checkout of commit 2264905 (see Runs, in the runs folder). Placement figures use
 ideal clocks and estimated parasitics. Figures that rest on the SRAM's
 typical-only timing view are estimates.
 
@@ -58,7 +58,7 @@ The open items stand in signoff/pending with their figures:
   do not exist yet.
 - Three mutants survive (a reset value of the accumulator, the sequencer's
   reset, one bubble in the builder). Each is argued unobservable at the ports
-  in runs/README.rst, record R09.
+  in Runs, record R09.
 
 ## Using the repository
 
@@ -76,10 +76,10 @@ of it in the mutation run.
 | `make equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top` | the project's own checks |
 | `make pictures pictures-routed` | the layout pictures in doc/images |
 
-The project needs the installed `signoff` command (its sign-off), the tools
-listed in tools/README.rst (synthesis, place and route, simulation,
-equivalence), OpenROAD, KLayout and Verilator. `build/` may be a link to a
-folder outside the checkout.
+The project needs the installed `signoff` command, which is its sign-off, the
+tools named in the tools folder (synthesis, place and route, simulation and
+equivalence, with their versions and steps), OpenROAD, KLayout and Verilator.
+`build/` may be a link to a folder outside the checkout.
 
 ## Documents
 
