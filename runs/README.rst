@@ -29,6 +29,7 @@ R09  both       mutants    --             --        --          --        --   3
 R10  both       CI         +31.6 / +46.0  0         --          none      --   46,010 / 9,294       2264905
 R11  dof_slice  route      -21.7 at 704   -357.6    -23.9 (FF)  0         0    60,567, SLVT 11.2%   0906db8
 R12  dof_slice  sign-off   met at SS      --        -17.1 (FF)  --        0    no verdict           0906db8
+R13  both       CI         +31.6 / +62.6  --        -23.9 (FF)  none      0    routed slice         0906db8
 ===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 
 Records
@@ -236,3 +237,15 @@ fails on 52 pins of the scan_en buffer tree at up to 355 ps of slew against
 320 ps, and on in_valid, which meets logic with no port buffer. The VDD drop
 was 0.44% at 175 mW. DRC counted 90,476 markers in 12 rules that stock blocks
 also break, on 154 of 770 windows.
+
+R13 CI through the routed slice
+-------------------------------
+
+CI on a clean checkout of commit 0906db8 took the slice through routing and
+GDS as well, and passed in about 55 minutes. The routed slice repeated R11
+exactly (0 router violations, -21.7 ps setup at SS and -23.9 ps hold at FF,
+both listed as pending), and equivalence proved the routed slice and the
+placed top equal to the RTL. The slice placed as in R10, but the top placed at
++62.6 ps where R10 gave +46.0 ps from the same RTL, scripts and slice views,
+so the top's placement does not yet repeat exactly from run to run. The cause
+is not known.

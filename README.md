@@ -18,28 +18,28 @@ routed. There are no B0 ECO scripts yet.
 
 ## Targets and results
 
-Unless a row names another run, the figures come from the CI run R10 on a
-clean checkout of commit 2264905 (see Runs, in the runs folder). Placement figures use
+Unless a row names another run, the figures come from the CI run R13 on a
+clean checkout of commit 0906db8 (see Runs, in the runs folder). Placement figures use
 ideal clocks and estimated parasitics. Figures that rest on the SRAM's
 typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate (FIGURE mpix_per_s, 0.704 ns) | at least 681 Mpix/s | 797.3 Mpix/s | R10, bench test=workload |
-| Slice placed setup slack at 704 ps (A0), SS, OCV | at least 0 | +31.6 ps | R10 |
-| Slice placed setup slack at 675 ps (B0) | at least -34 ps | +11.0 ps | R10 |
-| Top placed setup slack at 675 ps (trial global route) | at least -34 ps | +46.0 ps | R10 |
-| Slice routed setup slack at 704 ps, SS | at least 0 | -21.7 ps (open) | R11 |
-| Slice routed hold slack, FF | at least 0 | -23.9 ps (open) | R11 |
+| Sustained rate (FIGURE mpix_per_s, 0.704 ns) | at least 681 Mpix/s | 797.3 Mpix/s | R13, bench test=workload |
+| Slice placed setup slack at 704 ps (A0), SS, OCV | at least 0 | +31.6 ps | R13 |
+| Slice placed setup slack at 675 ps (B0) | at least -34 ps | +11.0 ps | R13 |
+| Top placed setup slack at 675 ps (trial global route) | at least -34 ps | +62.6 ps (+46.0 in R10 from the same inputs) | R13 |
+| Slice routed setup slack at 704 ps, SS | at least 0 | -21.7 ps (open) | R13 |
+| Slice routed hold slack, FF | at least 0 | -23.9 ps (open) | R13 |
 | Slice sign-off hold slack, FF / TT / SS | at least 0 | -17.1 / -14.6 / -9.7 ps (open) | R12 |
-| Slice router DRC violations | 0 | 0 | R11 |
+| Slice router DRC violations | 0 | 0 | R13 |
 | Slice static IR drop (VDD, sign-off, 175 mW) | at most 1.0% | 0.44% | R12 |
 | Top static IR drop at placement (estimate) | at most 1.5% | 0.43% | R10 |
 | Slice cells after synthesis | at most 156,000 | 46,010 | R10 |
 | Top cells after synthesis | at most 66,000 | 9,294 | R10 |
 | Slice starting utilization and outline | 58%, about 1.6:1 | 57.9%, 342.4 x 216.0 um (1.585) | R10 |
 | SLVT share, routed slice | at most 32% | 11.2% | R11 |
-| Equivalence, last netlist against RTL | proved | proved at both levels | R10 |
+| Equivalence, last netlist against RTL | proved | proved: routed slice, placed top | R13 |
 | Whole sign-off, both levels | SIGNOFF PASS | not reached | |
 
 ## Open items
@@ -63,7 +63,7 @@ The open items stand in signoff/pending with their figures:
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-took about 60 minutes on this machine under load, against an aim of 30, most
+took about 55 minutes on this machine under load, against an aim of 30, most
 of it in the mutation run.
 
 | Target | What it does |
