@@ -127,7 +127,8 @@ $(eval $(call slice_step,4_1_tree,cts,$(SLICE)/3_place.odb))
 $(eval $(call slice_step,4_cts,cts_repair,$(SLICE)/4_1_tree.odb))
 $(eval $(call slice_step,5_1_grt,global_route,$(SLICE)/4_cts.odb))
 $(eval $(call slice_step,5_route,route,$(SLICE)/5_1_grt.odb))
-$(eval $(call slice_step,6_final,finish,$(SLICE)/5_route.odb))
+$(eval $(call slice_step,5_2_eco,eco,$(SLICE)/5_route.odb))
+$(eval $(call slice_step,6_final,finish,$(SLICE)/5_2_eco.odb))
 
 floorplan-slice: $(SLICE)/2_floorplan.odb
 
@@ -210,6 +211,8 @@ check-flow-slack: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 check-route-slice: $(SLICE)/6_final.odb
 	python3 scripts/check_flow_slack.py route_drc_dof_slice $(SLICE)/reports/5_route.rpt \
 	  "Router violations" --count
+	python3 scripts/check_flow_slack.py route_drc_dof_slice $(SLICE)/reports/5_2_eco.rpt \
+	  "Router violations" --count
 	python3 scripts/check_flow_slack.py route_setup_dof_slice $(SLICE)/reports/6_final.rpt \
 	  "Worst setup slack, SS"
 	python3 scripts/check_flow_slack.py route_hold_dof_slice $(SLICE)/reports/6_final.rpt \
@@ -272,7 +275,7 @@ include tools/equiv.mk
 # ----------------------------------------------------------------------------
 
 # The routed database takes over from the placed one once it exists.
-EQUIV_SLICE_DB ?= $(firstword $(wildcard $(SLICE)/5_route.odb $(SLICE)/4_cts.odb) $(SLICE)/3_place.odb)
+EQUIV_SLICE_DB ?= $(firstword $(wildcard $(SLICE)/5_2_eco.odb $(SLICE)/5_route.odb $(SLICE)/4_cts.odb) $(SLICE)/3_place.odb)
 EQUIV_TOP_DB   ?= $(firstword $(wildcard $(TOP)/5_route.odb $(TOP)/4_cts.odb) $(TOP)/3_place.odb)
 EQUIV_SLICE    := build/equiv-slice
 EQUIV_TOP      := build/equiv-top

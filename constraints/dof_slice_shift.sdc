@@ -52,16 +52,28 @@ set_load 10 [all_outputs]
 
 # Every slice port meets a register within 20 um of its pin. Inside, a scan
 # flop's clock-to-QN (80 ps at SS), a port buffer (45 ps) and the uncertainty
-# take about 145 ps, so the slice keeps 25% of the period on each side (169 ps
-# at B0) and the top owns the other 75% on its wires.
-set slice_share 0.25
-set outside_delay [expr {(1.0 - $slice_share) * $period}]
+# take about 145 ps. An input keeps 30% of the period inside (211 ps at A0),
+# since its path also bears the derates on both clock branches; an output
+# keeps 25%. The top owns the rest on its wires.
+#
+# Hold: the top drives the slice's functional inputs from channel registers
+# on a tree balanced to the slice's mean register arrival, so an input
+# changes no earlier than that register's clock-to-Q and its wire after the
+# mean arrival. The slice counts on 35 ps of it (5% of the A0 period) and
+# the top buffers where it has less, its scan ports included (at most 5%
+# of a shorter period). The top's
+# timing of the slice's view and the flat timing hold the top to it.
+set input_share  0.30
+set output_share 0.25
+set input_hold   [expr {min(35.0, 0.05 * $period)}]
+set input_delay  [expr {(1.0 - $input_share) * $period}]
+set output_delay [expr {(1.0 - $output_share) * $period}]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay  {*}$outside -max $outside_delay $inputs
-set_input_delay  {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $outside_delay $outputs
+set_input_delay  {*}$outside -max $input_delay $inputs
+set_input_delay  {*}$outside -min $input_hold $inputs
+set_output_delay {*}$outside -max $output_delay $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -414,30 +414,44 @@ of 5% of a level's instances touched, no flop added and at most 32% SLVT.
 Floorplan
 =========
 
-Floorplan figures in this section are planned. The flow measures them, and the
-slice outline is fixed at RTL freeze from the measured area.
+The outlines of both levels are fixed at RTL freeze. The slice's comes from
+the area measured on its scan netlist before placement, and the top's from the
+slices, the channels and the strips.
 
 Slice outline
 -------------
 
 The slice is sized at 58% starting utilization, counted as standard-cell and
 macro area over core area on the scan netlist before placement, in a rectangle of
-about 1.6:1, long east-west. The derivation is given in the following table.
+about 1.6:1, long east-west. The flow's floorplan step computes the outline from
+the measured area and writes it to its report. The following table gives the
+derivation, from the floorplan report of the CI run on the frozen RTL.
 
 ==========================================  ==================
 Item                                        Area or size
 ==========================================  ==================
 One macro, 16.72 x 84 um                    1,404.5 um2
-24 macros                                   33,708 um2
-Standard cells, 52,000 (estimate)           about 7,000 um2
-Core at 58%                                 70,186 um2
-Core outline at 1.6:1                       about 335 x 210 um
+24 macros                                   33,707.5 um2
+Standard cells of the scan netlist          8,782.9 um2
+Sum                                         42,490.4 um2
+Core at 58%                                 73,259 um2
+Core at 1.6:1                               342.37 x 213.97 um
+Width on the 0.054 um site grid             342.414 um
+Height in whole steps of 2.16 um            216.000 um
+Slice outline and die, no margin            342.414 x 216.000 um
+Die area                                    73,961.4 um2
+Starting utilization on that outline        57.4%
+Aspect ratio                                1.585:1
 ==========================================  ==================
 
-The height agrees with the macro rows. Two rows of 84 um and a central band of
-42 um make 210 um. Across the slice each pipeline takes six macros and three pin
-channels, 6 x 16.72 + 3 x 12 = 136 um, and the two pipelines leave about 62 um
-for the table sets between them and the core margins.
+Rounding the height up to whole 2.16 um steps takes the utilization from 58%
+to 57.4%. Before any layout the plan estimated about 7,000 um2 of standard
+cells (52,000 cells) and an outline of about 335 x 210 um.
+
+The outline holds the macro rows. Two rows of 84 um leave a central band of
+48 um in 216 um. Across the slice each pipeline takes six macros and three pin
+channels, 6 x 16.72 + 3 x 12 = 136.3 um, and the two pipelines leave a gap of
+69.8 um for the table sets between them.
 
 Macros
 ------
@@ -501,7 +515,24 @@ Top
 The top places the six slices, all R0, in two columns and three rows, with
 channels of 12 um between them. A strip of 30 um along the west edge holds the
 ingress and one along the east edge the egress (15 um strips overflowed beside
-the stream pins). The die is 761.2 x 700.4 um. The top routes on M1 to M7.
+the stream pins). The top routes on M1 to M7.
+
+The top's outline follows from the slices, as the following table shows. The
+floorplan step computes it and writes it to its log.
+
+==========================================  ==================
+Item                                        Size
+==========================================  ==================
+Width: west strip, two slices, one          30 + 2 x 342.414 + 12 + 30
+channel, east strip                         = 756.828 um
+Height: south strip, three slices, two      12 + 3 x 216 + 2 x 12 + 12
+channels, north strip                       = 696.000 um
+Core on the site and row grid               756.864 x 696.060 um
+Core margin on each side                    2.16 um
+Die                                         761.184 x 700.380 um
+Die area                                    533,117 um2
+==========================================  ==================
+
 
 A bare wire across a slice (about 342 um) takes 540 to 630 ps at SS, and no
 buffer can stand over a slice, so no register-to-register hop may cross a slice.

@@ -19,11 +19,14 @@ name = "fakeram_256x128"
 # Port environment
 # ----------------------------------------------------------------------------
 
-# Every slice port is registered within its edge, so the slice keeps a quarter
-# of the period on each side and leaves the top three quarters for its wires.
+# Every slice port is registered within its edge. An input keeps 30% of the
+# period inside and an output 25%, and the top owns the rest on its wires.
+# An input changes no earlier than 5% of the A0 period after the mean
+# register arrival, the clock-to-Q and wire of the top's channel register on
+# a balanced tree; the top's timing of the slice's view holds it to that.
 [[timing.port]]
 name       = "*"
-input_pct  = [0, 75]
+input_pct  = [5, 70]
 output_pct = [0, 75]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10

@@ -15,6 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 
 global_placement -incremental -timing_driven -density $place_density
+
+# Every switching input meets a buffer at its pin. The clock and the scan
+# enable and mode, held by case analysis, are passed by here; the enable
+# gets its tree after the clock tree.
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -111,6 +111,11 @@ set route_layers       M2-M6
 set route_top_layer    M6
 set route_adjustment   0.1
 set route_iterations   64
+# Slew and load margin (%) of the repair on global routes
+set slew_margin        20
+# Margins (ps) of the timing ECO on the routed slice
+set eco_setup_margin   5
+set eco_hold_margin    2
 # Rows take fillers of their own threshold implant
 set fill_masters       {}
 foreach flavor {R L SL} {
