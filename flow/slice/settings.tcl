@@ -99,9 +99,15 @@ set clock_max_slew     55
 set repair_corners     {SS FF}
 set hold_margin        0
 
-# Planned lead of the SAT bank macros' clock over the mean register arrival
-# at FF, reported after the tree
+# The SAT bank macros get a tree of their own, clocked ahead of the mean
+# register arrival. Delay stages go in at the root of one tree or the other
+# until the least lead at FF reaches the aim, and the step stops if any
+# macro then lies outside the window.
+set sram_clock_aim     50
 set sram_clock_min     40
+set sram_clock_max     80
+set sram_delay_cell    BUFx4f_ASAP7_75t_L
+set sram_delay_stages  16
 
 # ----------------------------------------------------------------------------
 # Routing and finish
