@@ -653,6 +653,19 @@ def full_tables(rng):
     return words
 
 
+def probe_kernel(radius, turn):
+    """Column pairs of eleven bands whose half-heights are 2, 4 or 8.
+
+    A two-row stripe tells each of these heights from 0, so a height field
+    that loses its one set bit changes the output. Over three turns every
+    height field takes all three values.
+    """
+    heights = [2 << ((radius + index + turn) % 3) for index in range(12)]
+    box = (0, heights[0], 11)
+    bands = [(index, heights[index], index - 1, heights[index]) for index in range(1, 12)]
+    return box, bands
+
+
 def case_tables(rng, pipes):
     """Both sets filled, then read back through pixels on every pipeline."""
     stream = [stall(0), ready(READY_ALWAYS)]
@@ -663,6 +676,20 @@ def case_tables(rng, pipes):
         stream += packet(full_tables(rng), rng)
         stream.append(Sweep(pipes, 3, round_index * pipes, rng.getrandbits(32) | 1,
                             ramp_offset=rng.randrange(256)))
+
+    # The flat kernels above hold half-heights of 0 and 1 only, which leaves
+    # bits 1 to 3 of every height field unread at 1. Three turns of kernel
+    # words for each set follow, on the radii and thresholds already written.
+    for turn in range(3):
+        for round_index in range(2):
+            words = []
+            for radius in range(12):
+                words.extend(kernel_words(radius, probe_kernel(radius, turn), rng, garbage=False))
+            rng.shuffle(words)
+            stream += packet(words, rng)
+            first_tid = ((2 + 2 * turn + round_index) * pipes) % 64
+            stream.append(Sweep(pipes, 2, first_tid, rng.getrandbits(32) | 1,
+                                ramp_offset=rng.randrange(256)))
     return stream
 
 
