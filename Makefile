@@ -227,21 +227,30 @@ early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The slice views must exist before the top's make file is read, so the top
-# runs in a make of its own.
+# Two lanes run side by side: the function checks (bench, mutants, coverage,
+# four-state reset) and the layout of both levels with its checks. The slice
+# views must exist before the top's make file is read, so each layout step
+# that needs them runs in a make of its own.
+.PHONY: ci-function ci-layout
+
 ci:
 	signoff lock
-	signoff run signoff/dof_top.toml --only lock,design,bench,mutants --out build/signoff/ci-dof_top-function
-	signoff run signoff/dof_slice.toml --only lock,design,bench --out build/signoff/ci-dof_slice-function
-	$(MAKE) layout-slice views-slice
-	$(MAKE) layout-top
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	signoff run signoff/dof_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-dof_top-function
+	signoff run signoff/dof_slice.toml --only lock,design,bench,coverage --out build/signoff/ci-dof_slice-function
+	$(MAKE) xcheck check-xcheck-fault
+
+ci-layout:
 	$(MAKE) final-slice
 	$(MAKE) check-route-slice
+	$(MAKE) layout-top
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault check-flow-slack
 	$(MAKE) equiv-slice equiv-top
-	$(MAKE) xcheck scan-flush-slice scan-flush-top
-	$(MAKE) check-equiv-fault check-xcheck-fault check-scan-fault
+	$(MAKE) scan-flush-slice scan-flush-top
+	$(MAKE) check-equiv-fault check-scan-fault
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -386,7 +386,25 @@ uncertainty. The input and output registers sit in the west and east strips,
 next to their pins.
 
 Every slice port is registered inside the slice within 20 um of its pin, so the
-top owns almost the whole cycle on its wires. The longest of them crosses a
+top owns most of the cycle on its wires. The slice's own budgets, also against
+its mean register arrival, are given in the following table.
+
+=======================================  ==========  ==========
+Slice budget                             A0          B0
+=======================================  ==========  ==========
+Input, outside the slice (70%)           493 ps      473 ps
+Input, earliest change (5%, at most      35 ps       34 ps
+35 ps)
+Output, outside the slice (75%)          528 ps      506 ps
+=======================================  ==========  ==========
+
+An input's path inside the slice bears the derates on two clock branches of
+about 300 ps each at SS, so it keeps 30% of the period against 25% for an
+output. The earliest change is the clock-to-Q and wire of the top's channel
+register on a tree balanced to the slice's mean arrival, and it spares the
+slice its input hold buffers. The top buffers where a slice input, a scan
+input included, would change earlier; the top's timing of the slice's views
+and the flat timing across both levels check it. The longest of them crosses a
 slice in its M6 bands and cannot be buffered there. From the kit's M6 resistance
 and capacitance, 335 um of M6 is about 90 ps (an estimate), well inside the
 cycle.
