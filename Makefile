@@ -448,3 +448,130 @@ check-scan-fault: $(SCAN_SLICE)/netlist.v $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_SL
 	  --chain 2 --position 2000 --mode swap
 	$(call scan_flush,dof_slice_scan_tb,$(SCAN_BENCH) $(SCAN_FAULT)/cut.v,$(scan_slice_chains),$(SCAN_FAULT)/cut.log,FAIL)
 	$(call scan_flush,dof_slice_scan_tb,$(SCAN_BENCH) $(SCAN_FAULT)/swap.v,$(scan_slice_chains),$(SCAN_FAULT)/swap.log,FAIL)
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+
+.PHONY: flat-timing clock-report check-flat-fault check-clock-fault
+
+FLAT          := build/flat
+FLAT_FAULT    := build/flat-fault
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+
+# The routed top once it exists. Until then the placed top, with a clock
+# tree and parasitics estimated in a session of its own, stands in for it.
+FLAT_TOP ?= $(if $(wildcard $(TOP)/6_final.spef),routed,placed)
+ifeq ($(FLAT_TOP),routed)
+FLAT_TOP_NETLIST := $(TOP)/6_final.v
+FLAT_TOP_SPEF    := $(TOP)/6_final.spef
+FLAT_TOP_STAGE   := routed, extracted
+else
+FLAT_TOP_NETLIST := $(FLAT)/stand_in/dof_top.v
+FLAT_TOP_SPEF    := $(FLAT)/stand_in/dof_top.spef
+FLAT_TOP_STAGE   := placed, stand-in clock tree, estimated on a trial global route
+endif
+
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(SLICE)/6_final.v $(SLICE)/6_final.spef \
+               scripts/flat_session.tcl
+
+FLAT_THREADS ?= 2
+
+$(FLAT)/stand_in/dof_top.v $(FLAT)/stand_in/dof_top.spef flat-timing clock-report \
+  check-flat-fault check-clock-fault: THREADS := $(FLAT_THREADS)
+
+$(FLAT)/stand_in/dof_top.v $(FLAT)/stand_in/dof_top.spef &: $(TOP)/3_place.odb $(SLICE)/views/dof_slice_ss.lib \
+                                                            scripts/flat_top_estimate.tcl
+	mkdir -p $(FLAT)/logs
+	DATABASE=$< OUT_DIR=$(FLAT)/stand_in LIB_FILES="$(LIB_FILES_SS)" SLICE_LIB=$(SLICE)/views/dof_slice_ss.lib \
+	TOP_SDC=constraints/dof_top_func.sdc $(PNR_RUN) scripts/flat_top_estimate.tcl 2>&1 | tee $(FLAT)/logs/stand_in.log
+
+# $(1) mode, $(2) corner
+flat_env = MODE=$(1) CORNER=$(2) PERIOD=$(PERIOD) LIB_FILES="$(LIB_FILES_$(2))" MACRO_LIB=$(MACRO_LIB) \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SDC=constraints/dof_top_$(1).sdc \
+  SLICE_NETLIST=$(SLICE)/6_final.v SLICE_SPEF=$(SLICE)/6_final.spef SLICE_SDC=constraints/dof_slice_$(1).sdc \
+  TOP_STAGE="$(FLAT_TOP_STAGE)"
+
+# One session for each mode and corner: setup at SS, hold at SS and FF.
+# $(1) session, $(2) mode, $(3) corner
+define flat_session
+$(FLAT)/$(1).sha: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/dof_top_$(2).sdc \
+                  constraints/dof_slice_$(2).sdc FORCE
+	$$(call record_inputs,FLAT_TOP=$$(FLAT_TOP) PERIOD=$$(PERIOD) $$(LIB_FILES_$(3)) $$(MACRO_LIB))
+
+$(FLAT)/reports/$(1)/summary.rpt: $(FLAT)/$(1).sha
+	$$(call flat_env,$(2),$(3)) OUT_DIR=$$(@D) $$(PNR_RUN) scripts/flat_timing.tcl 2>&1 \
+	  | tee $(FLAT)/logs/$(1).log
+endef
+
+$(eval $(call flat_session,func_ss,func,SS))
+$(eval $(call flat_session,func_ff,func,FF))
+$(eval $(call flat_session,shift_ss,shift,SS))
+$(eval $(call flat_session,shift_ff,shift,FF))
+
+# Each figure is held against the pending list. $(1) setup or hold,
+# $(2) mode, $(3) corner
+flat_check = python3 scripts/check_flow_slack.py flat_$(1)_$(2)_$(3) $(FLAT)/reports/$(2)_$(3)/summary.rpt \
+  "Worst $(1) slack, $(2) $(subst ss,SS,$(subst ff,FF,$(3)))"
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/reports/$(session)/summary.rpt)
+	@status=0; \
+	$(call flat_check,setup,func,ss) || status=1; \
+	$(call flat_check,hold,func,ss) || status=1; \
+	$(call flat_check,hold,func,ff) || status=1; \
+	$(call flat_check,setup,shift,ss) || status=1; \
+	$(call flat_check,hold,shift,ss) || status=1; \
+	$(call flat_check,hold,shift,ff) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew across both levels
+# ----------------------------------------------------------------------------
+
+define clock_session
+$(FLAT)/clock_$(1).sha: $(FLAT_INPUTS) scripts/clock_report.tcl constraints/dof_top_func.sdc \
+                        constraints/dof_slice_func.sdc FORCE
+	$$(call record_inputs,FLAT_TOP=$$(FLAT_TOP) $$(LIB_FILES_$(2)) $$(MACRO_LIB))
+
+$(FLAT)/reports/clock_$(1)/clock.rpt: $(FLAT)/clock_$(1).sha
+	$$(call flat_env,func,$(2)) OUT_DIR=$$(@D) $$(PNR_RUN) scripts/clock_report.tcl 2>&1 \
+	  | tee $(FLAT)/logs/clock_$(1).log
+endef
+
+$(eval $(call clock_session,ss,SS))
+$(eval $(call clock_session,ff,FF))
+
+clock-report: $(FLAT)/reports/clock_ss/clock.rpt $(FLAT)/reports/clock_ff/clock.rpt
+
+# ----------------------------------------------------------------------------
+# Flat checks on damaged inputs
+# ----------------------------------------------------------------------------
+
+# A copy of the slice SPEF without its first net must stop flat timing
+# before any figure is written.
+check-flat-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	rm -rf $(FLAT_FAULT)/timing
+	mkdir -p $(FLAT_FAULT)
+	awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
+	  $(SLICE)/6_final.spef > $(FLAT_FAULT)/dof_slice.spef
+	test $$(( $$(grep -c '^\*D_NET' $(SLICE)/6_final.spef) - $$(grep -c '^\*D_NET' $(FLAT_FAULT)/dof_slice.spef) )) -eq 1
+	if $(call flat_env,func,SS) SLICE_SPEF=$(FLAT_FAULT)/dof_slice.spef OUT_DIR=$(FLAT_FAULT)/timing \
+	     $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_FAULT)/timing.log 2>&1; then \
+	  echo "flat timing passed a slice SPEF with a net missing"; exit 1; \
+	fi
+	grep -h "loaded nets without parasitics" $(FLAT_FAULT)/timing.log
+	test ! -e $(FLAT_FAULT)/timing/summary.rpt
+
+# Copies of the top netlist and SPEF in which u_slice3's clock pin is tied
+# low must stop the clock report at the first register without a clock.
+check-clock-fault: $(FLAT_INPUTS) scripts/clock_report.tcl scripts/unclock_slice.py
+	rm -rf $(FLAT_FAULT)/clock
+	mkdir -p $(FLAT_FAULT)
+	python3 scripts/unclock_slice.py $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) u_slice3 \
+	  $(FLAT_FAULT)/dof_top.v $(FLAT_FAULT)/dof_top.spef
+	if $(call flat_env,func,SS) TOP_NETLIST=$(FLAT_FAULT)/dof_top.v TOP_SPEF=$(FLAT_FAULT)/dof_top.spef \
+	     OUT_DIR=$(FLAT_FAULT)/clock $(PNR_RUN) scripts/clock_report.tcl > $(FLAT_FAULT)/clock.log 2>&1; then \
+	  echo "the clock report passed a slice without a clock"; exit 1; \
+	fi
+	grep -h "no clock arrival at u_slice3/" $(FLAT_FAULT)/clock.log
+
