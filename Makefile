@@ -575,3 +575,61 @@ check-clock-fault: $(FLAT_INPUTS) scripts/clock_report.tcl scripts/unclock_slice
 	fi
 	grep -h "no clock arrival at u_slice3/" $(FLAT_FAULT)/clock.log
 
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff signoff-slice signoff-top
+
+SIGNOFF_OUT := build/signoff
+
+# A whole run of one level, in its own folder. The top's levels check reads
+# the slice's run from its default folder, so each keeps its design's name.
+# Only SIGNOFF PASS passes: OPEN exits 0 but leaves the level unsigned.
+# $(1) design
+define signoff_level
+	mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log || status=$$?; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$(1).log | tail -n 1 || true); \
+	echo "$(1): $${verdict:-no verdict}, exit $$status"; \
+	if [ "$$verdict" = "SIGNOFF OPEN" ]; then \
+	  echo "$(1) is not signed off: every miss is on the pending list"; \
+	fi; \
+	test "$$verdict" = "SIGNOFF PASS"
+endef
+
+signoff-slice:
+	$(call signoff_level,dof_slice)
+
+signoff-top:
+	$(call signoff_level,dof_top)
+
+# Each level to GDS, both whole sign-off runs, then every own check and its
+# damaged-input run, on the routed databases. From a clean checkout every
+# stage is built. In a used tree the input records rebuild what changed.
+# Each step runs in a make of its own, since the top's make file reads the
+# slice's views, and a failed step does not stop the steps after it. The
+# target fails if any step fails.
+SIGNOFF_LAYOUT := final-slice final-top
+SIGNOFF_LEVELS := signoff-slice signoff-top
+SIGNOFF_CHECKS := check-route-slice check-flow-slack check-floorplan \
+                  flat-timing clock-report equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top \
+                  check-floorplan-fault check-flat-fault check-clock-fault check-equiv-fault \
+                  check-xcheck-fault check-scan-fault
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_LAYOUT) $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS); do \
+	  echo "==== signoff step $$step"; \
+	  $(MAKE) --no-print-directory $$step FLAT_TOP=routed || failed="$$failed $$step"; \
+	done; \
+	for design in dof_slice dof_top; do \
+	  verdict=$$(grep -so '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$$design.log | tail -n 1 || true); \
+	  echo "$$design: $${verdict:-no verdict}"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "signoff: NOT SIGNED OFF, failed:$$failed"; \
+	  exit 1; \
+	fi; \
+	echo "signoff: every level SIGNOFF PASS and every own check passed"
