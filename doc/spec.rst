@@ -411,6 +411,47 @@ about the B0 period. It keeps SLVT cells under about 20% of each level. The B0
 ECO then closes only the paths that this margin did not cover, within its limits
 of 5% of a level's instances touched, no flop added and at most 32% SLVT.
 
+Flat timing
+-----------
+
+Sign-off times the top with the slice's Liberty model, which leaves out the
+paths inside the slices and the slices' own clock trees. Both levels are
+therefore also timed flat. The top's netlist is linked with a copy of the
+routed slice netlist in each of the six instances, and each copy reads the
+slice's SPEF. The top's SDC of each mode is read with propagated clocks and
+its 5% derates. The SRAMs stand only in the slices, so they keep the 10%
+derates of the slice's SDC for their typical-only view.
+
+Each mode and corner is timed in a session of its own, with the checks of the
+following table.
+
+=====  ======  ============
+Mode   Corner  Checks
+=====  ======  ============
+func   SS      setup, hold
+func   FF      hold
+shift  SS      setup, hold
+shift  FF      hold
+=====  ======  ============
+
+Each failing endpoint is counted in one of three classes. A path lies inside a
+slice when both its ends are in the same slice, on the top only when neither
+end is in a slice, and crosses the levels otherwise. A negative worst slack
+fails the check unless it is listed as pending under the key
+flat_CHECK_MODE_CORNER (for example flat_hold_func_ff). A missing file, a
+loaded net without parasitics, or a SPEF that names a net or pin that the
+netlist lacks stops the session.
+
+Note that the port budgets then count from the mean arrival over every
+register of the flat design, the slices' included, whereas the top's sign-off
+counts the top's own registers alone.
+
+The clock is measured in the same flat sessions, in func mode at SS and FF. The
+insertion delay and skew are reported at the top's registers, at each slice's
+clk pin, and at the registers and SRAM clock pins inside each slice. For each
+slice the report also gives the insertion behind its clk pin, its register mean
+against the top's, and the lead of its SRAMs over its registers.
+
 Floorplan
 =========
 
