@@ -475,7 +475,10 @@ endif
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(SLICE)/6_final.v $(SLICE)/6_final.spef \
                scripts/flat_session.tcl
 
+# A session that hangs fails after half an hour, as one that crashes does
 FLAT_THREADS ?= 2
+FLAT_TIMEOUT ?= 1800
+FLAT_RUN      = timeout $(FLAT_TIMEOUT) $(PNR_RUN)
 
 $(FLAT)/stand_in/dof_top.v $(FLAT)/stand_in/dof_top.spef flat-timing clock-report \
   check-flat-fault check-clock-fault: THREADS := $(FLAT_THREADS)
@@ -484,7 +487,7 @@ $(FLAT)/stand_in/dof_top.v $(FLAT)/stand_in/dof_top.spef &: $(TOP)/3_place.odb $
                                                             scripts/flat_top_estimate.tcl
 	mkdir -p $(FLAT)/logs
 	DATABASE=$< OUT_DIR=$(FLAT)/stand_in LIB_FILES="$(LIB_FILES_SS)" SLICE_LIB=$(SLICE)/views/dof_slice_ss.lib \
-	TOP_SDC=constraints/dof_top_func.sdc $(PNR_RUN) scripts/flat_top_estimate.tcl 2>&1 | tee $(FLAT)/logs/stand_in.log
+	TOP_SDC=constraints/dof_top_func.sdc $(FLAT_RUN) scripts/flat_top_estimate.tcl 2>&1 | tee $(FLAT)/logs/stand_in.log
 
 # $(1) mode, $(2) corner
 flat_env = MODE=$(1) CORNER=$(2) PERIOD=$(PERIOD) LIB_FILES="$(LIB_FILES_$(2))" MACRO_LIB=$(MACRO_LIB) \
@@ -500,7 +503,7 @@ $(FLAT)/$(1).sha: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/dof_top_$(2
 	$$(call record_inputs,FLAT_TOP=$$(FLAT_TOP) PERIOD=$$(PERIOD) $$(LIB_FILES_$(3)) $$(MACRO_LIB))
 
 $(FLAT)/reports/$(1)/summary.rpt: $(FLAT)/$(1).sha
-	$$(call flat_env,$(2),$(3)) OUT_DIR=$$(@D) $$(PNR_RUN) scripts/flat_timing.tcl 2>&1 \
+	$$(call flat_env,$(2),$(3)) OUT_DIR=$$(@D) $$(FLAT_RUN) scripts/flat_timing.tcl 2>&1 \
 	  | tee $(FLAT)/logs/$(1).log
 endef
 
@@ -534,7 +537,7 @@ $(FLAT)/clock_$(1).sha: $(FLAT_INPUTS) scripts/clock_report.tcl constraints/dof_
 	$$(call record_inputs,FLAT_TOP=$$(FLAT_TOP) $$(LIB_FILES_$(2)) $$(MACRO_LIB))
 
 $(FLAT)/reports/clock_$(1)/clock.rpt: $(FLAT)/clock_$(1).sha
-	$$(call flat_env,func,$(2)) OUT_DIR=$$(@D) $$(PNR_RUN) scripts/clock_report.tcl 2>&1 \
+	$$(call flat_env,func,$(2)) OUT_DIR=$$(@D) $$(FLAT_RUN) scripts/clock_report.tcl 2>&1 \
 	  | tee $(FLAT)/logs/clock_$(1).log
 endef
 
@@ -556,7 +559,7 @@ check-flat-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	  $(SLICE)/6_final.spef > $(FLAT_FAULT)/dof_slice.spef
 	test $$(( $$(grep -c '^\*D_NET' $(SLICE)/6_final.spef) - $$(grep -c '^\*D_NET' $(FLAT_FAULT)/dof_slice.spef) )) -eq 1
 	if $(call flat_env,func,SS) SLICE_SPEF=$(FLAT_FAULT)/dof_slice.spef OUT_DIR=$(FLAT_FAULT)/timing \
-	     $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_FAULT)/timing.log 2>&1; then \
+	     $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_FAULT)/timing.log 2>&1; then \
 	  echo "flat timing passed a slice SPEF with a net missing"; exit 1; \
 	fi
 	grep -h "loaded nets without parasitics" $(FLAT_FAULT)/timing.log
@@ -570,7 +573,7 @@ check-clock-fault: $(FLAT_INPUTS) scripts/clock_report.tcl scripts/unclock_slice
 	python3 scripts/unclock_slice.py $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) u_slice3 \
 	  $(FLAT_FAULT)/dof_top.v $(FLAT_FAULT)/dof_top.spef
 	if $(call flat_env,func,SS) TOP_NETLIST=$(FLAT_FAULT)/dof_top.v TOP_SPEF=$(FLAT_FAULT)/dof_top.spef \
-	     OUT_DIR=$(FLAT_FAULT)/clock $(PNR_RUN) scripts/clock_report.tcl > $(FLAT_FAULT)/clock.log 2>&1; then \
+	     OUT_DIR=$(FLAT_FAULT)/clock $(FLAT_RUN) scripts/clock_report.tcl > $(FLAT_FAULT)/clock.log 2>&1; then \
 	  echo "the clock report passed a slice without a clock"; exit 1; \
 	fi
 	grep -h "no clock arrival at u_slice3/" $(FLAT_FAULT)/clock.log
