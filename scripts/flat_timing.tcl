@@ -61,8 +61,8 @@ foreach side $sides {
     set last_slack $slack
     set class [path_class [get_full_name [get_property $end startpoint]] \
                  [get_full_name [get_property $end endpoint]]]
-    if {![dict exists $nearest $class] || $slack < [dict get $nearest $class]} {
-      dict set nearest $class $slack
+    if {![dict exists $nearest $class] || $slack < [lindex [dict get $nearest $class] 0]} {
+      dict set nearest $class [list $slack [get_property $end endpoint]]
     }
   }
 
@@ -84,7 +84,7 @@ foreach side $sides {
   foreach {class name} $class_names {
     set count [llength [lsearch -all -index 1 $failing $class]]
     if {[dict exists $nearest $class]} {
-      set worst [format "%13.1f ps" [dict get $nearest $class]]
+      set worst [format "%13.1f ps" [lindex [dict get $nearest $class] 0]]
     } elseif {$last_slack ne ""} {
       set worst [format "above %7.1f ps" $last_slack]
     } else {
@@ -105,6 +105,19 @@ foreach side $sides {
 
   report_checks -path_delay $delay -group_path_count 50 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/${side}_paths.rpt
+
+  # Worst path of each class in full
+  set classes_file $out_dir/${side}_classes.rpt
+  file delete $classes_file
+  foreach {class name} $class_names {
+    if {[dict exists $nearest $class]} {
+      set channel [open $classes_file a]
+      puts $channel "Worst $side path $name"
+      close $channel
+      report_checks -path_delay $delay -to [lindex [dict get $nearest $class] 1] \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $classes_file
+    }
+  }
 }
 close $summary
 
