@@ -23,7 +23,21 @@ foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB)] {
 }
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(SLICE_NETLIST)
-link_design dof_top
+
+# A cell that no library holds is linked as an empty box, and an undriven
+# net reads as a constant, so paths would vanish without a word. Taps and
+# fill have no timing view and may stay.
+with_output_to_variable messages {link_design dof_top}
+puts $messages
+foreach line [split $messages "\n"] {
+  if {[regexp {STA-0198\].*: (\S+) is neither} $line -> master]
+      && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    error "flat session: $master has no timing view"
+  }
+  if {[regexp {STA-9702\]} $line]} {
+    error "flat session: a net of the netlists has no driver ([string trim $line])"
+  }
+}
 
 set slices {}
 foreach cell [get_cells *] {
