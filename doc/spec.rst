@@ -352,6 +352,27 @@ setup. The second is the time for the logic and wire ahead of the macro's setup.
 The last is the hold time that the data path into the macro must supply, which a
 flop's clock-to-output nearly covers alone.
 
+The SRAM clock pins stand at the north and south edges of the slice, as far
+from the clk pin as any register, so no tap of the register tree reaches them
+40 ps early. The flow therefore builds the SRAMs a tree of their own from a
+root buffer beside the register tree's root, and delays the register tree's
+root by buffer stages until the smallest lead at FF reaches 50 ps on the
+placement estimate. The tree step fails if any macro's lead at FF lies outside
+40 to 80 ps. The SRAM tree is mostly wire and the register tree mostly cells,
+so the offset is not the same at every corner: at SS it is about twice that at
+FF. The following table gives the leads of the tree step, on the placement
+estimate, of the routed slice of record R14 (see Runs).
+
+===========================  ===============  ===============
+Figure                       FF               SS
+===========================  ===============  ===============
+Mean register arrival        220.6 ps         357.5 ps
+SRAM lead, least to most     57.5 to 62.5 ps  112.1 to 116.7 ps
+===========================  ===============  ===============
+
+The larger offset at SS leaves less hold on the macro read paths there, which
+the hold repair covers.
+
 The top's tree reaches the six slice clk pins at equal delay through a balanced
 trunk, and balances the top's registers against the slices' internal insertion
 delay. Flat timing across both levels confirms the balance.

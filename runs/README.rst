@@ -30,6 +30,11 @@ R10  both       CI         +31.6 / +46.0  0         --          none      --   4
 R11  dof_slice  route      -21.7 at 704   -357.6    -23.9 (FF)  0         0    60,567, SLVT 11.2%   0906db8
 R12  dof_slice  sign-off   met at SS      --        -17.1 (FF)  --        0    no verdict           0906db8
 R13  both       CI         +31.6 / +62.6  --        -23.9 (FF)  none      0    routed slice         0906db8
+R14  dof_slice  route      +4.8 at 704    0         +3.3 (FF)   none      0    62,886, SLVT 18.6%   5803c0d
+R15  dof_slice  sign-off   +23.4 (SS)     --        +9.1        --        0    FAIL: stale rows     5803c0d
+R16  dof_slice  route      +6.9 at 704    0         +4.6 (FF)   none      0    57,958, SLVT 11.7%   205c7a2
+R17  both       bench      --             --        --          --        --   2 of 4 survivors     e6a4548
+R18  both       flat       -48.8 (SS)     --        -108.2      --        --   top routed, trial    b73a87c
 ===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 
 Records
@@ -173,7 +178,7 @@ pipeline. Three survive, and the reasoning for each follows.
 
 The slice's own whole run (R12) drew four other survivors (a table-word clock
 gate, the slice arbiter's last grant, one table bit, an output FIFO reset).
-They have no better test yet.
+Record R17 gives what became of them.
 
 R10 CI on a clean checkout
 --------------------------
@@ -249,3 +254,163 @@ placed top equal to the RTL. The slice placed as in R10, but the top placed at
 +62.6 ps where R10 gave +46.0 ps from the same RTL, scripts and slice views,
 so the top's placement does not yet repeat exactly from run to run. The cause
 is not known.
+
+R14 Slice port budgets and the routed timing ECO
+------------------------------------------------
+
+R11 left the routed slice at -21.7 ps setup at SS and -23.9 ps hold at FF, all
+on input-port paths. The sign-off hold report of R12 shows the cause:
+
+.. code-block:: text
+
+   0.1783   clock network delay (reference register, early)
+   0.0000   input external delay
+   0.2022 v data_q[52]$_DFF_P_/D     data arrival
+   0.2079 ^ data_q[52]$_DFF_P_/CLK   (late)
+  -0.0171   slack (VIOLATED)
+
+With an earliest input change of 0 ps at the mean register arrival, the
+derates on two clock branches of about 200 ps at FF took the whole hold
+margin, and the buffers that mended hold cost the same paths their setup. The
+fix gave the slice's inputs an earliest change of 5% of the period (35 ps,
+the clock-to-Q and wire of the top's channel register on a balanced tree,
+which the top must now supply) and 30% of the period inside in place of 25%.
+Every switching input got a port buffer, the scan enable's tree was repaired
+on the global routes with a 20% slew margin, scan_in and scan_out were timed in
+shift mode only (as at the top), and a scripted ECO stage (5_2_eco) now
+repairs setup and hold on the extracted routed slice and routes the touched
+nets again. The first run of these changes without the scan exceptions still
+missed by -25.2 ps, on scan_out in func mode, input ports and three divider
+stages, since the repair on global routes was taken back (it ended worse on
+pessimistic estimates). With all of them:
+
+=================================  ===========  ===========
+Figure                             R11          R14
+=================================  ===========  ===========
+Setup slack at SS, routed          -21.7 ps     +4.8 ps
+Hold slack at FF, routed           -23.9 ps     +3.3 ps
+Hold slack at SS, routed           -24.8 ps     +19.5 ps
+Router violations                  0            0
+Nets routed again in the ECO       --           725
+Standard cells                     60,567       62,886
+Cells in SLVT                      11.2%        18.6%
+=================================  ===========  ===========
+
+R15 First whole sign-off of the routed slice
+--------------------------------------------
+
+The whole run of the R14 slice (signoff run signoff/dof_slice.toml, 72
+minutes under load) reached a verdict:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  power        3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row dof_slice:electrical: remove the row
+   FAIL  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row dof_slice:slack: remove the row
+   ERROR record       0 of 1 items passed
+   figures: ... power_mw=175.23 period_ns=0.704 setup_slack_ns=0.023445 hold_slack_ns=0.009124
+   SIGNOFF FAIL dof_slice (not signed off): 25 passed; failed: slack, electrical, record
+
+Every check of the design passed: slack and electrical failed only because
+their pending rows had become stale, and record because runs/signoff.csv had
+no row yet. The rows were removed. The drc check ran on 154 of the die's 770
+windows and left 88,988 markers of 13 rules that stock blocks break too
+unjudged, as it says. The SRAMs have a typical view only, so paths through
+them and their power are estimates.
+
+R16 SRAM clock lead
+-------------------
+
+The plan asks for the SRAM clock pins to be reached at least 40 ps ahead of
+the registers at FF. The tree builder gave each macro a leaf buffer at the
+registers' depth, and every macro was 1 to 10 ps late. The macros stand at
+the slice's north and south edges, about as far from the clk pin as any
+register: a tree for the 24 macros alone reaches them at about 162 ps at FF,
+the same as a tree for the registers alone (161 ps), so no tap of the
+register tree can make them early. The tree step now disconnects the macro
+clock pins, builds the register tree, builds the macros a tree of their own
+from a root buffer beside the register root, and inserts buffer stages at
+the register root until the least lead at FF reaches 50 ps (5 stages here);
+it fails if any macro lies outside 40 to 80 ps. It was seen to fail with no
+stages (all 24 macros at -4.2 to +1.1 ps) and with the stage count capped at 2
+(16.4 ps).
+
+=================================  ===========  ==================
+Figure                             R14          R16
+=================================  ===========  ==================
+SRAM lead at FF, tree step         -10 to +1    57.5 to 62.5 ps
+SRAM lead at SS, tree step         --           112.1 to 116.7 ps
+Mean register arrival, FF / SS     205 / 325    220.6 / 357.5 ps
+Setup slack at SS, routed          +4.8 ps      +6.9 ps
+Hold slack at FF / SS, routed      +3.3 / +19.5 +4.6 / +13.4 ps
+Standard cells, routed             62,886       57,958
+Cells in SLVT                      18.6%        11.7%
+=================================  ===========  ==================
+
+The lead halved the hold buffers after the tree (about 8,600 to 4,300 at
+global route in a trial from the R11 placement) and the routed slice has
+about 4,900 fewer cells. The lead at SS is about twice that at FF, since the
+macro tree is mostly wire and the register tree mostly cells; the macro read
+paths then keep less hold at SS (17 ps at global route in that trial). The
+lead is checked on the placement estimate only and grew by about 10 ps by
+global route in the trial.
+
+R17 Better tests for the slice's survivors
+------------------------------------------
+
+Each of the four survivors of R12 was applied by hand to slice 0 in a copy of
+the RTL, and the ten bench runs were made against it.
+
+* The table-word clock gate's enable inverted: caught by test=tables, which
+  the bench of R12 did not yet hold (it was built minutes before that run was
+  added). ``BENCH FAIL tables_p2 cycle 3055: TID 1 row 0 column 15``.
+* One table bit stuck at 0 (a half-height bit): the tables case wrote only
+  half-heights of 0 and 1, so no height bit above bit 0 was ever 1. The case
+  now adds three turns per set whose half-heights rotate through 2, 4 and 8.
+  ``BENCH FAIL tables_p2 cycle 36059: TID 49 row 0 column 15``.
+* The slice arbiter's last grant stuck at 1: this gives pipeline 0 fixed
+  priority when both pipelines hold a beat. Pixel values, marks, TIDs and the
+  order within a stripe are unchanged; only the order of beats of different
+  stripes changes, which the interface leaves free (Depth-of-field engine:
+  interface, section 4.1). The priority cannot hang the engine, since
+  pipeline 0 stays valid only while it produces, and the workload measures
+  797.3 Mpix/s with or without it. No test written from the specification can
+  fail on it, so it stays a survivor.
+* The output FIFO's entry reset lost: the count and out_valid still reset, so
+  an entry is read as valid only after a push since reset. A k-induction run
+  on the FIFO alone (clock gates modelled as enables, so not a proof of the
+  gated netlist) showed the outputs equal whenever out_valid is high. It
+  stays a survivor.
+
+The tables run grew from 20,953 to 61,675 cycles. A sample from the model
+shows that about half of the stuck-at faults on the kernels' width fields are
+still seen by no run, since each width field holds only two values per set.
+
+R18 Flat timing on the first routed top
+---------------------------------------
+
+The flat timing (the top's netlist with the six slices' netlists and
+parasitics, one session for each mode and corner) ran on a first routed top,
+made while the top's flow was written, with the R11 slice. It takes about 40 s
+a session and 2.1 GB.
+
+=============  ==========  ==========  ==========================================
+Session        Setup       Hold        Failing endpoints (top / crossing / slice)
+=============  ==========  ==========  ==========================================
+func SS        -48.8 ps    -6.5 ps     setup 70/0/0, hold 9/0/0
+func FF        --          -17.7 ps    53/0/0
+shift SS       +1554 ps    -108.2 ps   12/8/0
+shift FF       --          -74.1 ps    55/8/0
+=============  ==========  ==========  ==========================================
+
+No path inside a slice failed (+59.3 ps setup, +11.0 ps hold at FF), and the
+slice's input paths passed as crossing paths. The misses are the top's:
+m_axis_tready into the output skid buffer (setup), the skid registers to
+m_axis_tdata (hold), and the scan inputs into the first scan flops in shift
+mode. The slices' register means sat up to 14.7 ps later than the top's at
+SS. These figures come from a trial top, not from the flow as committed.
