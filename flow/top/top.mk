@@ -1,9 +1,9 @@
 # ============================================================================
 # top.mk
-# Top level layout through placement
+# Top level layout through the clock tree
 # ============================================================================
 
-.PHONY: floorplan-top place-top irdrop-top layout-top
+.PHONY: floorplan-top place-top irdrop-top layout-top cts-top
 
 TOP_FLOW := flow/top/settings.tcl flow/top/scan.tcl $(wildcard tools/hooks/*.tcl)
 TOP_SDC  := constraints/dof_top_func.sdc
@@ -65,3 +65,31 @@ place-top: $(TOP)/3_place.odb
 irdrop-top: $(TOP)/reports/3_place_irdrop.rpt
 
 layout-top: place-top irdrop-top
+
+# ----------------------------------------------------------------------------
+# Clock tree to routed layout
+# ----------------------------------------------------------------------------
+
+# From the tree on, each stage times the slow and the fast corner with the
+# slice's own views of both, so it waits for the routed slice's views.
+TOP_LATE_FLOW   := flow/top/settings.tcl flow/top/stages.tcl $(wildcard tools/hooks/*.tcl)
+TOP_SLICE_VIEWS := $(SLICE)/views/dof_slice.lef $(addprefix $(SLICE)/views/dof_slice_,ss.lib ff.lib tt.lib)
+TOP_LATE_ENV     = $(TOP_ENV) SLICE_LEF=$(SLICE)/views/dof_slice.lef SLICE_LIB=$(SLICE)/views/dof_slice_ss.lib
+
+# $(1) result, $(2) script, $(3) previous result
+define top_step
+$(TOP)/$(1).sha: $(3) flow/top/$(2).tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_SLICE_VIEWS) FORCE
+	$$(call record_inputs,PERIOD=$$(PERIOD) $$(LIB_FILES_SS) $$(LIB_FILES_FF))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).sha
+	$$(TOP_LATE_ENV) $$(PNR_RUN) flow/top/$(2).tcl 2>&1 | tee $(TOP)/logs/$(1).log
+endef
+
+$(eval $(call top_step,4_1_tree,cts,$(TOP)/3_place.odb))
+$(eval $(call top_step,4_cts,cts_repair,$(TOP)/4_1_tree.odb))
+
+# These stages repeat exactly only at a fixed thread count.
+$(addprefix $(TOP)/,4_1_tree.odb 4_cts.odb): THREADS := 6
+
+cts-top: $(TOP)/4_cts.odb
+
