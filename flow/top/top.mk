@@ -1,9 +1,10 @@
 # ============================================================================
 # top.mk
-# Top level layout through the clock tree
+# Top level layout, GDS and views
 # ============================================================================
 
-.PHONY: floorplan-top place-top irdrop-top layout-top cts-top
+.PHONY: floorplan-top place-top irdrop-top layout-top cts-top route-top final-top \
+        views-top
 
 TOP_FLOW := flow/top/settings.tcl flow/top/scan.tcl $(wildcard tools/hooks/*.tcl)
 TOP_SDC  := constraints/dof_top_func.sdc
@@ -87,9 +88,48 @@ endef
 
 $(eval $(call top_step,4_1_tree,cts,$(TOP)/3_place.odb))
 $(eval $(call top_step,4_cts,cts_repair,$(TOP)/4_1_tree.odb))
+$(eval $(call top_step,5_1_grt,global_route,$(TOP)/4_cts.odb))
+$(eval $(call top_step,5_route,route,$(TOP)/5_1_grt.odb))
+$(eval $(call top_step,6_final,finish,$(TOP)/5_route.odb))
 
 # These stages repeat exactly only at a fixed thread count.
-$(addprefix $(TOP)/,4_1_tree.odb 4_cts.odb): THREADS := 6
+$(addprefix $(TOP)/,4_1_tree.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb views/dof_top_ss.lib \
+  views/dof_top_tt.lib views/dof_top_ff.lib): THREADS := 6
 
 cts-top: $(TOP)/4_cts.odb
 
+route-top: $(TOP)/5_route.odb
+
+# The routed slices are merged into the top's GDS by KLayout.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb flow/top/gds.py $(SLICE)/6_final.gds $(SLICE)/views/dof_slice.lef
+	$(PYTHON_EXE) flow/top/gds.py $(TOP)/6_final.def $(SLICE)/views/dof_slice.lef $(SLICE)/6_final.gds \
+	  $@ dof_top dof_slice 2>&1 | tee $(TOP)/logs/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+
+# Abstract and timing views, one session for each corner, beside copies of
+# the GDS, netlist, parasitics and constraints.
+TOP_VIEWS := $(TOP)/views/dof_top.lef $(addprefix $(TOP)/views/dof_top_,ss.lib tt.lib ff.lib) \
+             $(addprefix $(TOP)/views/dof_top.,gds v spef sdc)
+
+$(TOP)/views.sha: $(TOP)/6_final.odb flow/top/views.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_SLICE_VIEWS) FORCE
+	$(call record_inputs,PERIOD=$(PERIOD) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
+
+$(TOP)/views/dof_top_ss.lib $(TOP)/views/dof_top.lef &: $(TOP)/views.sha
+	CORNER=SS $(TOP_LATE_ENV) $(PNR_RUN) flow/top/views.tcl 2>&1 | tee $(TOP)/logs/views_ss.log
+
+$(TOP)/views/dof_top_tt.lib: $(TOP)/views.sha
+	CORNER=TT $(TOP_LATE_ENV) $(PNR_RUN) flow/top/views.tcl 2>&1 | tee $(TOP)/logs/views_tt.log
+
+$(TOP)/views/dof_top_ff.lib: $(TOP)/views.sha
+	CORNER=FF $(TOP_LATE_ENV) $(PNR_RUN) flow/top/views.tcl 2>&1 | tee $(TOP)/logs/views_ff.log
+
+$(TOP)/views/dof_top.%: $(TOP)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+views-top: $(TOP_VIEWS)
+
+final-top: $(TOP)/6_final.gds $(TOP_VIEWS)
