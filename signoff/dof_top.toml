@@ -3,7 +3,9 @@
 # Sign-off configuration of the engine's top level
 # ============================================================================
 
-include = "signoff/dof_top.limits.toml"
+# dof_top_bumps.toml holds the supply sources at the bumps. It is generated
+# by flow/top/bump_sources.tcl ('make bumps-top') and never edited by hand.
+include = ["signoff/dof_top.limits.toml", "signoff/dof_top_bumps.toml"]
 design  = "designs/dof_top.json"
 patience = 3
 

@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: floorplan-top place-top irdrop-top layout-top cts-top route-top final-top \
-        views-top
+        views-top bumps-top
 
 TOP_FLOW := flow/top/settings.tcl flow/top/scan.tcl $(wildcard tools/hooks/*.tcl)
 TOP_SDC  := constraints/dof_top_func.sdc
@@ -55,6 +55,11 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sha
 
 $(TOP)/irdrop.sha: $(TOP)/3_place.odb $(TOP_FLOW) flow/top/irdrop.tcl FORCE
 	$(call record_inputs,PERIOD=$(PERIOD))
+
+# Sign-off feeds each rail at the bump points of the grid. The generated
+# sources are committed, and written again when the grid moves.
+bumps-top: $(TOP)/2_floorplan.odb flow/top/bump_sources.tcl
+	tclsh flow/top/bump_sources.tcl $(TOP)/bump_points.csv signoff/dof_top_bumps.toml
 
 $(TOP)/reports/3_place_irdrop.rpt: $(TOP)/irdrop.sha
 	$(TOP_ENV) $(PNR_RUN) flow/top/irdrop.tcl 2>&1 | tee $(TOP)/logs/3_place_irdrop.log
