@@ -32,7 +32,7 @@ check_placement -verbose
 # Port budgets follow the tree, which repair may have touched.
 read_constraints
 estimate_parasitics -placement
-save_stage 4_cts 1
+save_stage 4_2_repair
 
-clock_report 4_cts_clock
-stage_summary 4_cts
+clock_report 4_2_repair_clock
+stage_summary 4_2_repair

@@ -54,6 +54,11 @@ set a0_period          704
 set setup_margin       20
 set hold_margin        0
 
+# Scan shift runs at 200 MHz. Its constraints time the scan ports, which the
+# functional constraints leave out, and their hold is repaired on its own.
+set shift_sdc          constraints/dof_top_shift.sdc
+set shift_period       5000
+
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------

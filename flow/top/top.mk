@@ -92,13 +92,16 @@ $(TOP)/$(1).odb: $(TOP)/$(1).sha
 endef
 
 $(eval $(call top_step,4_1_tree,cts,$(TOP)/3_place.odb))
-$(eval $(call top_step,4_cts,cts_repair,$(TOP)/4_1_tree.odb))
+$(eval $(call top_step,4_2_repair,cts_repair,$(TOP)/4_1_tree.odb))
+$(eval $(call top_step,4_cts,shift_hold,$(TOP)/4_2_repair.odb))
+
+$(TOP)/4_cts.sha: constraints/dof_top_shift.sdc
 $(eval $(call top_step,5_1_grt,global_route,$(TOP)/4_cts.odb))
 $(eval $(call top_step,5_route,route,$(TOP)/5_1_grt.odb))
 $(eval $(call top_step,6_final,finish,$(TOP)/5_route.odb))
 
 # These stages repeat exactly only at a fixed thread count.
-$(addprefix $(TOP)/,4_1_tree.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb views/dof_top_ss.lib \
+$(addprefix $(TOP)/,4_1_tree.odb 4_2_repair.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb views/dof_top_ss.lib \
   views/dof_top_tt.lib views/dof_top_ff.lib): THREADS := 6
 
 cts-top: $(TOP)/4_cts.odb
