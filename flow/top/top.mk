@@ -1,9 +1,10 @@
 # ============================================================================
 # top.mk
-# Top level layout through placement
+# Top level layout, GDS and views
 # ============================================================================
 
-.PHONY: floorplan-top place-top irdrop-top layout-top
+.PHONY: floorplan-top place-top irdrop-top layout-top cts-top route-top final-top \
+        views-top bumps-top
 
 TOP_FLOW := flow/top/settings.tcl flow/top/scan.tcl $(wildcard tools/hooks/*.tcl)
 TOP_SDC  := constraints/dof_top_func.sdc
@@ -55,6 +56,11 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sha
 $(TOP)/irdrop.sha: $(TOP)/3_place.odb $(TOP_FLOW) flow/top/irdrop.tcl FORCE
 	$(call record_inputs,PERIOD=$(PERIOD))
 
+# Sign-off feeds each rail at the bump points of the grid. The generated
+# sources are committed, and written again when the grid moves.
+bumps-top: $(TOP)/2_floorplan.odb flow/top/bump_sources.tcl
+	tclsh flow/top/bump_sources.tcl $(TOP)/bump_points.csv signoff/dof_top_bumps.toml
+
 $(TOP)/reports/3_place_irdrop.rpt: $(TOP)/irdrop.sha
 	$(TOP_ENV) $(PNR_RUN) flow/top/irdrop.tcl 2>&1 | tee $(TOP)/logs/3_place_irdrop.log
 
@@ -65,3 +71,73 @@ place-top: $(TOP)/3_place.odb
 irdrop-top: $(TOP)/reports/3_place_irdrop.rpt
 
 layout-top: place-top irdrop-top
+
+# ----------------------------------------------------------------------------
+# Clock tree to routed layout
+# ----------------------------------------------------------------------------
+
+# From the tree on, each stage times the slow and the fast corner with the
+# slice's own views of both, so it waits for the routed slice's views.
+TOP_LATE_FLOW   := flow/top/settings.tcl flow/top/stages.tcl $(wildcard tools/hooks/*.tcl)
+TOP_SLICE_VIEWS := $(SLICE)/views/dof_slice.lef $(addprefix $(SLICE)/views/dof_slice_,ss.lib ff.lib tt.lib)
+TOP_LATE_ENV     = $(TOP_ENV) SLICE_LEF=$(SLICE)/views/dof_slice.lef SLICE_LIB=$(SLICE)/views/dof_slice_ss.lib
+
+# $(1) result, $(2) script, $(3) previous result
+define top_step
+$(TOP)/$(1).sha: $(3) flow/top/$(2).tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_SLICE_VIEWS) FORCE
+	$$(call record_inputs,PERIOD=$$(PERIOD) $$(LIB_FILES_SS) $$(LIB_FILES_FF))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).sha
+	$$(TOP_LATE_ENV) $$(PNR_RUN) flow/top/$(2).tcl 2>&1 | tee $(TOP)/logs/$(1).log
+endef
+
+$(eval $(call top_step,4_1_tree,cts,$(TOP)/3_place.odb))
+$(eval $(call top_step,4_2_repair,cts_repair,$(TOP)/4_1_tree.odb))
+$(eval $(call top_step,4_cts,shift_hold,$(TOP)/4_2_repair.odb))
+
+$(TOP)/4_cts.sha: constraints/dof_top_shift.sdc
+$(eval $(call top_step,5_1_grt,global_route,$(TOP)/4_cts.odb))
+$(eval $(call top_step,5_route,route,$(TOP)/5_1_grt.odb))
+$(eval $(call top_step,6_final,finish,$(TOP)/5_route.odb))
+
+# These stages repeat exactly only at a fixed thread count.
+$(addprefix $(TOP)/,4_1_tree.odb 4_2_repair.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb views/dof_top_ss.lib \
+  views/dof_top_tt.lib views/dof_top_ff.lib): THREADS := 6
+
+cts-top: $(TOP)/4_cts.odb
+
+route-top: $(TOP)/5_route.odb
+
+# The routed slices are merged into the top's GDS by KLayout.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb flow/top/gds.py $(SLICE)/6_final.gds $(SLICE)/views/dof_slice.lef
+	$(PYTHON_EXE) flow/top/gds.py $(TOP)/6_final.def $(SLICE)/views/dof_slice.lef $(SLICE)/6_final.gds \
+	  $@ dof_top dof_slice 2>&1 | tee $(TOP)/logs/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+
+# Abstract and timing views, one session for each corner, beside copies of
+# the GDS, netlist, parasitics and constraints.
+TOP_VIEWS := $(TOP)/views/dof_top.lef $(addprefix $(TOP)/views/dof_top_,ss.lib tt.lib ff.lib) \
+             $(addprefix $(TOP)/views/dof_top.,gds v spef sdc)
+
+$(TOP)/views.sha: $(TOP)/6_final.odb flow/top/views.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_SLICE_VIEWS) FORCE
+	$(call record_inputs,PERIOD=$(PERIOD) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
+
+$(TOP)/views/dof_top_ss.lib $(TOP)/views/dof_top.lef &: $(TOP)/views.sha
+	CORNER=SS $(TOP_LATE_ENV) $(PNR_RUN) flow/top/views.tcl 2>&1 | tee $(TOP)/logs/views_ss.log
+
+$(TOP)/views/dof_top_tt.lib: $(TOP)/views.sha
+	CORNER=TT $(TOP_LATE_ENV) $(PNR_RUN) flow/top/views.tcl 2>&1 | tee $(TOP)/logs/views_tt.log
+
+$(TOP)/views/dof_top_ff.lib: $(TOP)/views.sha
+	CORNER=FF $(TOP_LATE_ENV) $(PNR_RUN) flow/top/views.tcl 2>&1 | tee $(TOP)/logs/views_ff.log
+
+$(TOP)/views/dof_top.%: $(TOP)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+views-top: $(TOP_VIEWS)
+
+final-top: $(TOP)/6_final.gds $(TOP_VIEWS)
