@@ -152,7 +152,7 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/slice/gds.py
 # Abstract and timing views for the top, one session for each corner. They
 # come from the placed slice until the routed one exists, and from the routed
 # slice once it does.
-SLICE_VIEWS := $(SLICE)/views/dof_slice.lef $(addprefix $(SLICE)/views/dof_slice_,ss.lib tt.lib ff.lib)
+SLICE_VIEWS := $(SLICE)/views/dof_slice.lef $(addprefix $(SLICE)/views/dof_slice_,ss.lib tt.lib ff.lib ss_arrival.txt ff_arrival.txt)
 VIEW_STAGE  ?= $(if $(filter final-slice,$(MAKECMDGOALS))$(wildcard $(SLICE)/6_final.odb),6_final,3_place)
 
 views-slice: $(SLICE_VIEWS)
@@ -162,13 +162,14 @@ final-slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
 $(SLICE)/views.sha: $(SLICE)/$(VIEW_STAGE).odb flow/slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC) FORCE
 	$(call record_inputs,VIEW_STAGE=$(VIEW_STAGE) PERIOD=$(PERIOD) $(LIB_FILES_SS) $(LIB_FILES_TT) $(LIB_FILES_FF))
 
-$(SLICE)/views/dof_slice_ss.lib $(SLICE)/views/dof_slice.lef &: $(SLICE)/views.sha
+$(SLICE)/views/dof_slice_ss.lib $(SLICE)/views/dof_slice.lef $(SLICE)/views/dof_slice_ss_arrival.txt &: $(SLICE)/views.sha flow/slice/pin_access.py
 	VIEW_STAGE=$(VIEW_STAGE) CORNER=SS PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_ss.log
+	python3 flow/slice/pin_access.py $(SLICE)/views/dof_slice_abstract.lef $(SLICE)/views/dof_slice.lef
 
-$(SLICE)/views/dof_slice_tt.lib: $(SLICE)/views.sha
+$(SLICE)/views/dof_slice_tt.lib $(SLICE)/views/dof_slice_tt_arrival.txt &: $(SLICE)/views.sha
 	VIEW_STAGE=$(VIEW_STAGE) CORNER=TT PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_tt.log
 
-$(SLICE)/views/dof_slice_ff.lib: $(SLICE)/views.sha
+$(SLICE)/views/dof_slice_ff.lib $(SLICE)/views/dof_slice_ff_arrival.txt &: $(SLICE)/views.sha
 	VIEW_STAGE=$(VIEW_STAGE) CORNER=FF PERIOD=$(PERIOD) $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_ff.log
 
 FORCE:
@@ -179,7 +180,7 @@ FORCE:
 # Layout checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-floorplan-fault check-flow-slack check-route-slice early ci
+.PHONY: check-floorplan check-floorplan-fault check-flow-slack check-route-slice check-route-top early ci
 
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 
@@ -218,6 +219,17 @@ check-route-slice: $(SLICE)/6_final.odb
 	python3 scripts/check_flow_slack.py route_hold_dof_slice $(SLICE)/reports/6_final.rpt \
 	  "Worst hold slack, FF"
 
+# The routed top: router violations, and setup and hold at the A0 period
+check-route-top: $(TOP)/6_final.odb
+	python3 scripts/check_flow_slack.py route_drc_dof_top $(TOP)/reports/5_route.rpt \
+	  "Router violations" --count
+	python3 scripts/check_flow_slack.py route_drc_dof_top $(TOP)/reports/5_2_eco.rpt \
+	  "Router violations" --count
+	python3 scripts/check_flow_slack.py route_setup_dof_top $(TOP)/reports/6_final.rpt \
+	  "Worst setup slack, SS, at 704 ps"
+	python3 scripts/check_flow_slack.py route_hold_dof_top $(TOP)/reports/6_final.rpt \
+	  "Worst hold slack, FF, at 704 ps"
+
 # Constraints, exceptions and taps of each placed level, in every mode and corner
 early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/dof_slice.toml --early $(SLICE)/3_place.def --out build/signoff/ci-dof_slice-early
@@ -247,7 +259,10 @@ ci-layout:
 	$(MAKE) check-route-slice
 	$(MAKE) layout-top
 	$(MAKE) early
+	$(MAKE) final-top
+	$(MAKE) check-route-top
 	$(MAKE) check-floorplan check-floorplan-fault check-flow-slack
+	$(MAKE) flat-timing clock-report check-flat-fault check-clock-fault
 	$(MAKE) equiv-slice equiv-top
 	$(MAKE) scan-flush-slice scan-flush-top
 	$(MAKE) check-equiv-fault check-scan-fault
@@ -285,7 +300,7 @@ include tools/equiv.mk
 
 # The routed database takes over from the placed one once it exists.
 EQUIV_SLICE_DB ?= $(firstword $(wildcard $(SLICE)/5_2_eco.odb $(SLICE)/5_route.odb $(SLICE)/4_cts.odb) $(SLICE)/3_place.odb)
-EQUIV_TOP_DB   ?= $(firstword $(wildcard $(TOP)/5_route.odb $(TOP)/4_cts.odb) $(TOP)/3_place.odb)
+EQUIV_TOP_DB   ?= $(firstword $(wildcard $(TOP)/5_2_eco.odb $(TOP)/5_route.odb $(TOP)/4_cts.odb) $(TOP)/3_place.odb)
 EQUIV_SLICE    := build/equiv-slice
 EQUIV_TOP      := build/equiv-top
 EQUIV_FAULT    := build/equiv-fault

@@ -14,6 +14,17 @@ pipelines, two in each of six identical slices (dof_slice). The top level
 stream. What is seen at the ports of both levels is specified in
 Depth-of-field engine: interface.
 
+RTL freeze
+==========
+
+The RTL is frozen. Its last change is commit 72d6e2e (relay and reset stages
+in the channels, for the top's cross-die hops), and the frozen files are
+rtl/ as of that commit. The first full pass (routing, GDS and whole sign-off
+at both levels, flat timing across them) called for no RTL change: each miss
+it met was closed in the constraints or the flow, as the run records R14 to
+R19 give (see Runs). Any later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
+
 Design
 ======
 

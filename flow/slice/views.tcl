@@ -48,6 +48,12 @@ if {$stage eq "6_final"} {
 
 set corner_name [string tolower $corner]
 write_timing_model -library_name dof_slice_$corner_name $view_dir/dof_slice_$corner_name.lib
+
+# The mean register arrival behind the clk pin, which the top's tree
+# balances its own registers against
+set arrival [open $view_dir/dof_slice_${corner_name}_arrival.txt w]
+puts $arrival [format "mean_register_arrival_ps %.1f" [mean_clock_arrival clk]]
+close $arrival
 # The reserved M6 bands are the top's tracks, so their blockages are left
 # out of the abstract, which then blocks only the slice's own M6 shapes.
 if {$corner eq "SS"} {
@@ -57,5 +63,6 @@ if {$corner eq "SS"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef $view_dir/dof_slice.lef
+  # The pins' access windows are opened afterwards (pin_access.py).
+  write_abstract_lef $view_dir/dof_slice_abstract.lef
 }

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] stages.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners 5_route $repair_corners
+load_stage_corners 5_2_eco $repair_corners
 
 set block [ord::get_db_block]
 

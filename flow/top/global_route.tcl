@@ -24,7 +24,14 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+
+# The scan enable's tree is repaired on its routes too, with the case
+# analysis lifted as after the clock tree, and a margin for the detailed
+# routes' longer wires.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+read_constraints
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -39,10 +39,24 @@ set clock_delay_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew     20
 set clock_max_slew     55
 
-# Mean register arrival inside the routed slice, on its extracted wires, at
-# each corner. The top's registers are clocked this much after the slices'
-# clk pins, so that paths across a slice edge see the skew of a flat tree.
-set slice_insertion    {SS 303.7 FF 191.7}
+# Mean register arrival inside the slice, on its extracted wires, at each
+# corner, as its views give it. The top's registers are clocked this much
+# after the slices' clk pins, so that paths across a slice edge see the skew
+# of a flat tree.
+set slice_insertion    {}
+foreach slice_corner {SS FF} {
+  set arrival_file [file join [file dirname $::env(SLICE_LEF)] dof_slice_[string tolower $slice_corner]_arrival.txt]
+  if {![file exists $arrival_file]} {
+    error "stages: the slice views give no clock arrival ($arrival_file)"
+  }
+  set arrival_source [open $arrival_file]
+  set arrival_text [read $arrival_source]
+  close $arrival_source
+  if {[scan $arrival_text "mean_register_arrival_ps %f" arrival_ps] != 1} {
+    error "stages: unreadable clock arrival in $arrival_file"
+  }
+  dict set slice_insertion $slice_corner $arrival_ps
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -66,6 +80,11 @@ set shift_period       5000
 set route_layers       $min_layer-$max_layer
 set route_adjustment   0.1
 set route_iterations   64
+# Slew and load margin (%) of the scan enable's repair on routes
+set slew_margin        20
+# Margins (ps) of the timing ECO on the routed top
+set eco_setup_margin   5
+set eco_hold_margin    2
 set fill_masters       {}
 foreach flavor {R L SL} {
   lappend fill_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor

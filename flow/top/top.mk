@@ -79,7 +79,7 @@ layout-top: place-top irdrop-top
 # From the tree on, each stage times the slow and the fast corner with the
 # slice's own views of both, so it waits for the routed slice's views.
 TOP_LATE_FLOW   := flow/top/settings.tcl flow/top/stages.tcl $(wildcard tools/hooks/*.tcl)
-TOP_SLICE_VIEWS := $(SLICE)/views/dof_slice.lef $(addprefix $(SLICE)/views/dof_slice_,ss.lib ff.lib tt.lib)
+TOP_SLICE_VIEWS := $(SLICE)/views/dof_slice.lef $(addprefix $(SLICE)/views/dof_slice_,ss.lib ff.lib tt.lib ss_arrival.txt ff_arrival.txt)
 TOP_LATE_ENV     = $(TOP_ENV) SLICE_LEF=$(SLICE)/views/dof_slice.lef SLICE_LIB=$(SLICE)/views/dof_slice_ss.lib
 
 # $(1) result, $(2) script, $(3) previous result
@@ -98,10 +98,11 @@ $(eval $(call top_step,4_cts,shift_hold,$(TOP)/4_2_repair.odb))
 $(TOP)/4_cts.sha: constraints/dof_top_shift.sdc
 $(eval $(call top_step,5_1_grt,global_route,$(TOP)/4_cts.odb))
 $(eval $(call top_step,5_route,route,$(TOP)/5_1_grt.odb))
-$(eval $(call top_step,6_final,finish,$(TOP)/5_route.odb))
+$(eval $(call top_step,5_2_eco,eco,$(TOP)/5_route.odb))
+$(eval $(call top_step,6_final,finish,$(TOP)/5_2_eco.odb))
 
 # These stages repeat exactly only at a fixed thread count.
-$(addprefix $(TOP)/,4_1_tree.odb 4_2_repair.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb views/dof_top_ss.lib \
+$(addprefix $(TOP)/,4_1_tree.odb 4_2_repair.odb 4_cts.odb 5_1_grt.odb 5_route.odb 5_2_eco.odb 6_final.odb views/dof_top_ss.lib \
   views/dof_top_tt.lib views/dof_top_ff.lib): THREADS := 6
 
 cts-top: $(TOP)/4_cts.odb

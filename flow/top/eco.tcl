@@ -1,0 +1,146 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed top, on extracted parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] stages.tcl]
+
+set ::clock_tree_built 1
+load_stage_corners 5_route $repair_corners
+
+set block [ord::get_db_block]
+set_routing_layers -signal $route_layers -clock $clock_layers
+set route_top_layer $max_layer
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+stage_summary 5_2_eco_before
+
+# ----------------------------------------------------------------------------
+# Pins of each net before the repair
+# ----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before [$net getName] [net_pins $net]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# The scan enable is held by case analysis in both modes, so its tree is
+# repaired with the case analysis lifted, with a margin for the new wires.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+read_constraints
+read_spef $build_dir/5_route.spef
+
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Spare slack takes cells back from SLVT to slower thresholds, in place:
+# the thresholds share their footprints, so no wire moves.
+repair_timing -recover_power 100 -skip_size_down
+
+# Cells that kept their master keep their place; new and resized cells are
+# legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of the changed nets
+# ----------------------------------------------------------------------------
+
+# A net whose pins changed, moved or are new loses its wires and is routed
+# again; all other wires stay.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
+detailed_route -output_drc $report_dir/5_2_eco_drc.rpt \
+  -droute_end_iter $route_iterations \
+  -bottom_routing_layer $min_layer \
+  -top_routing_layer $route_top_layer \
+  -verbose 1
+run_hook routed
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set drc_report $report_dir/5_2_eco_check.rpt
+file delete $drc_report
+detailed_route -check_only -output_drc $drc_report
+if {![file exists $drc_report]} {
+  error "eco: the router wrote no check report"
+}
+set source [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $source]]
+close $source
+set opens [check_wiring]
+
+check_placement -verbose
+save_stage 5_2_eco 1
+stage_summary 5_2_eco_after
+
+set report [open $report_dir/5_2_eco.rpt w]
+puts $report [format "%-28s %8d" "Nets routed again" $rerouted]
+puts $report [format "%-28s %8d" "Router violations" $violations]
+puts $report [format "%-28s %8d" "Wiring faults" $opens]
+close $report
+if {$violations > 0 || $opens > 0} {
+  error "eco: $violations router violations, $opens wiring faults"
+}
