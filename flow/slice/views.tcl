@@ -17,13 +17,24 @@ read_db $build_dir/$stage.odb
 # ----------------------------------------------------------------------------
 
 # The timing model would count the driving cell into every arc from a port,
-# so the views are written from a copy of the constraints without it.
+# so the views are written from a copy of the constraints without it. The
+# copy also keeps the scan ports' arcs, which the functional constraints
+# leave untimed, so that the top's shift mode sees their setup and hold.
 set source [open $sdc_file]
 set copy   [open $view_dir/dof_slice_views.sdc w]
+set dropped 0
 foreach line [split [read $source] \n] {
-  if {![string match "set_driving_cell *" [string trim $line]]} {
-    puts $copy $line
+  set line_text [string trim $line]
+  if {[string match "set_driving_cell *" $line_text] ||
+      [string match "set_false_path *scan_in*" $line_text] ||
+      [string match "set_false_path *scan_out*" $line_text]} {
+    incr dropped
+    continue
   }
+  puts $copy $line
+}
+if {$dropped != 3} {
+  error "views: $dropped lines left out of the constraints, expected 3"
 }
 close $source
 close $copy
