@@ -45,6 +45,41 @@ name = "shift"
 sdc  = ["constraints/dof_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Bits that the interface leaves unused
+# ----------------------------------------------------------------------------
+
+# Depth-of-field engine: interface, section "Stripe beats" and the lane table:
+# bits 63:38 of each input lane are ignored, and a configuration beat uses
+# bits 27:0 of lane 0 only.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axis_tdata[38]", "s_axis_tdata[39]", "s_axis_tdata[40]", "s_axis_tdata[41]", "s_axis_tdata[42]", "s_axis_tdata[43]",
+  "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[48]", "s_axis_tdata[49]",
+  "s_axis_tdata[50]", "s_axis_tdata[51]", "s_axis_tdata[52]", "s_axis_tdata[53]", "s_axis_tdata[54]", "s_axis_tdata[55]",
+  "s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]",
+  "s_axis_tdata[62]", "s_axis_tdata[63]", "s_axis_tdata[102]", "s_axis_tdata[103]", "s_axis_tdata[104]", "s_axis_tdata[105]",
+  "s_axis_tdata[106]", "s_axis_tdata[107]", "s_axis_tdata[108]", "s_axis_tdata[109]", "s_axis_tdata[110]", "s_axis_tdata[111]",
+  "s_axis_tdata[112]", "s_axis_tdata[113]", "s_axis_tdata[114]", "s_axis_tdata[115]", "s_axis_tdata[116]", "s_axis_tdata[117]",
+  "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]",
+  "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]",
+]
+reason = "the interface gives each input lane 38 bits of pixel and ignores bits 63:38"
+
+# The line mark of s_axis_tuser is not checked by the engine, as the
+# interface states.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[1]"]
+reason = "the interface leaves the line mark unchecked; the engine counts each line's beats itself"
+
+# Each output lane holds 30 bits of color, and bits 31:30 are zero.
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "the interface fixes bits 31:30 of each output lane at zero"
+
+# ----------------------------------------------------------------------------
 # Reset and scan
 # ----------------------------------------------------------------------------
 
