@@ -281,10 +281,13 @@ pictures: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	  --lef $(SLICE)/views/dof_slice.lef
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_top_place.csv doc/images/dof_top_place.png
 
-pictures-routed: $(SLICE)/6_final.odb
+pictures-routed: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	mkdir -p build/pictures
 	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(SLICE)/6_final.def build/pictures/dof_slice_route.csv
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_slice_route.csv doc/images/dof_slice_route.png
+	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(TOP)/6_final.def build/pictures/dof_top_route.csv \
+	  --lef $(SLICE)/views/dof_slice.lef
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_top_route.csv doc/images/dof_top_route.png
 
 # ============================================================================
 # Own checks

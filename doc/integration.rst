@@ -6,7 +6,7 @@ Depth-of-field engine: integration notes
 
 The depth-of-field engine (dof_top) is a hard block of the camera ISP in ASAP7.
 It holds six placed copies of the slice (dof_slice) and the top logic, on a die of
-about 720 x 680 um (planned). Stepping A0 runs at 1.42 GHz. Stepping B0 runs at
+761.184 x 700.380 um (533,117 um2). Stepping A0 runs at 1.42 GHz. Stepping B0 runs at
 1.48 GHz and is made from the A0 databases by timing ECO, with the same
 function, floorplan, pins, power grid and clock tree. The design is described in
 Depth-of-field engine: specification, and its ports in Depth-of-field engine:
@@ -121,8 +121,10 @@ example, stalls the input stream on one pipeline for most of an output row.
 Status
 ======
 
-The design is not signed off yet. Until it is, the README gives the targets
-against the measured results, and each target that is still missed is listed
-with its figure in the sign-off configuration. The slice outline is fixed at RTL
-freeze from the measured area, and the die size above is planned until then.
-Figures that rest on the SRAM's typical-only timing model are estimates.
+The slice is signed off at A0; the top is not yet. The README gives the
+targets against the measured results and names the run behind each figure,
+and each target that is still missed is listed with its figure in the
+sign-off configuration. The outlines of both levels are fixed (see the
+specification, section Floorplan): the die of the engine is 761.184 x
+700.380 um. Figures that rest on the SRAM's typical-only timing model are
+estimates.

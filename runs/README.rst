@@ -35,6 +35,11 @@ R15  dof_slice  sign-off   +23.4 (SS)     --        +9.1        --        0    F
 R16  dof_slice  route      +6.9 at 704    0         +4.6 (FF)   none      0    57,958, SLVT 11.7%   205c7a2
 R17  both       bench      --             --        --          --        --   2 of 4 survivors     e6a4548
 R18  both       flat       -48.8 (SS)     --        -108.2      --        --   top routed, trial    b73a87c
+R19  dof_top    route      -92.7 at 704   -19,488   +2.8 (FF)   none      0    23,060, SLVT 26.8%   56a3eb4
+R20  dof_slice  sign-off   +23.9 (SS)     --        +1.5        --        0    SIGNOFF PASS         a5cd0d0
+R21  both       flat       -33.6 (SS)     -3,090    +5.3 (FF)   --        --   173 top endpoints    56a3eb4
+R22  dof_top    sign-off   see record     --        --          --        --   see record           TBD
+R23  both       CI         see record     --        --          --        --   see record           56a3eb4
 ===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 
 Records
@@ -414,3 +419,120 @@ m_axis_tready into the output skid buffer (setup), the skid registers to
 m_axis_tdata (hold), and the scan inputs into the first scan flops in shift
 mode. The slices' register means sat up to 14.7 ps later than the top's at
 SS. These figures come from a trial top, not from the flow as committed.
+
+R19 Routed top
+--------------
+
+The top was routed on M2 to M7 against the routed slice of R16, in about 9
+minutes on 6 threads from synthesis to views. Three runs decided its form.
+
+* Against the slice of R16 with its raw abstract, the router ended with 7
+  spacing violations, one at the same pin of each slice and one more, where
+  an obstruction of the abstract covered part of a pin window and ended at the
+  pin's edge (the slice's own wire runs along the die edge into the pin).
+* Opening every pin window in the obstructions gave 51 violations, since it
+  cut slivers out of the covers that the router reaches pins through.
+* Growing each obstruction that runs through a pin window over the window,
+  with 0.2 um to spare, gave 0 violations. flow/slice/pin_access.py does
+  this on the abstract that the views write.
+
+The top's tree balances its registers against the slice's mean register
+arrival, which the slice's views now write for each corner (325.0 ps at SS,
+202.9 ps at FF, on the extracted slice). The shift-mode hold stage repairs the
+scan inputs against the slice's scan pins, which the views now time (record
+R21). A timing ECO on the extracted top repairs the scan enable's slew and
+takes spare slack back from SLVT: the share fell from 34.3% in the first
+routed top to 25.7% (26.8% in the last run). The stage summary reads:
+
+.. code-block:: text
+
+   Router violations                   0
+   Nets routed again (ECO)          3458
+   Worst setup slack, SS, at 704 ps          -92.7 ps
+   Worst hold slack, FF, at 704 ps             2.8 ps
+   Standard cells                            23060
+   Cells in SL                                26.8 %
+   Register arrival after the slice pins  318.1 ps (SS)  196.5 ps (FF)
+   Slice insertion delay (aim)            325.0 ps (SS)  202.9 ps (FF)
+
+The flow's own timing adds pessimism to aim at sign-off, and repairs at the
+B0 period; the setup miss lies on the s_axis input-port paths into the
+ingress skid buffer (record R21).
+
+R20 Whole sign-off of the slice: SIGNOFF PASS
+---------------------------------------------
+
+The whole run of the R16 slice with the tests of R17 (signoff run
+signoff/dof_slice.toml --record, 62 minutes under load) passed. A first
+attempt was ended by the machine's memory limit after 17 minutes, while other
+runs shared the machine. Its lines read:
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... power_mw=176.22 period_ns=0.704 setup_slack_ns=0.023883 hold_slack_ns=0.001486
+   SIGNOFF PASS dof_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=============  ==========  ==========
+Mode, corner   Setup       Hold
+=============  ==========  ==========
+func SS        +23.9 ps    +23.1 ps
+func TT        +76.6 ps    +15.9 ps
+func FF        +98.4 ps    +10.1 ps
+shift SS       +1,027 ps   +1.5 ps
+shift TT       +1,094 ps   +7.0 ps
+shift FF       +1,132 ps   +7.8 ps
+=============  ==========  ==========
+
+Lines 99.9% and branches 99.7% covered; 93.3% of mutants caught (survivors:
+the slice arbiter's last grant and the output FIFO entry reset, record R17);
+static drop 0.32% (2.0 mV) on VDD at 176.2 mW; clock skew 17.1 ps and clock
+slew 29.7 ps; 59,158 placed cells, 59.8% utilization. The drc check ran on
+154 of the die's 770 windows and left 90,094 markers of 12 rules that stock
+blocks break too unjudged, as it says. The SRAMs have a typical view only, so
+paths through them, their power and the drop are estimates. The runs of the
+bench took 205 s in all under load, and sign-off notes that over 40 s makes
+gatesim and mutants slow.
+
+R21 Flat timing on the routed top
+---------------------------------
+
+The flat timing of the R19 top with the six R16 slices (each with its own
+netlist and parasitics) gave:
+
+=============  ==========  ==========  ==========================================
+Session        Setup       Hold        Failing endpoints (top / crossing / slice)
+=============  ==========  ==========  ==========================================
+func SS        -33.6 ps    +22.1 ps    setup 173/0/0
+func FF        --          +5.3 ps     none
+shift SS       +1,424 ps   +22.1 ps    none
+shift FF       --          +5.3 ps     none
+=============  ==========  ==========  ==========================================
+
+A run before the slice's views kept its scan arcs showed the top's scan
+inputs missing hold into the slices' first scan flops by up to -92.0 ps in
+shift mode (8 crossing endpoints), which the top's own timing could not see;
+the views now keep those arcs and the misses are gone. Every failing setup
+endpoint is a top-only s_axis input-port path into the ingress skid buffer.
+The flat session counts the port budgets from the mean over both levels'
+registers, about 8 ps later than the top's own mean.
+
+The clock report of the same session reads, at SS and FF:
+
+===================================  ==========  ==========
+Figure                               SS          FF
+===================================  ==========  ==========
+Slice clk pins, mean                 406.3 ps    268.6 ps
+Insertion behind a slice clk pin     328.2 ps    204.9 ps
+Latest slice mean past the top's     16.0 ps     14.8 ps
+SRAM lead over the slice registers   124.9 ps    69.6 ps
+Register skew across both levels     37.5 ps     30.0 ps
+===================================  ==========  ==========

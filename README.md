@@ -8,71 +8,81 @@ hardened slices (`dof_slice`), share one AXI4-Stream input and output at the
 top level (`dof_top`). The design targets ASAP7 at 1.42 GHz (A0), and
 1.48 GHz (B0) by timing ECO on the A0 databases.
 
+![Routed top: the six slices light blue, the ingress in the west strip and the egress in the east strip, the channel stages between the slice rows](doc/images/dof_top_route.png)
+
 ![Routed slice: pipeline 0 blue, pipeline 1 green, table sets orange, macros dark grey, M6 bands kept for the top yellow](doc/images/dof_slice_route.png)
 
-**Status: not signed off.** Both levels are placed and meet placed timing at
-675 ps. The slice is routed with no router violation, and its whole sign-off
-run passed every check but slack (hold on input-port paths, -17 ps at FF) and
-electrical (scan_en slew), before it ended without a verdict. The top is not
-routed. There are no B0 ECO scripts yet.
+**Status: the slice is signed off at A0; the top is not.** Both levels are
+routed to GDS with 0 router violations, and the RTL is frozen (see the
+specification, section RTL freeze). The slice's whole sign-off run gave
+SIGNOFF PASS (run R20). The top's whole sign-off run is record R22, and its
+open items stand in signoff/pending. There are no B0 ECO scripts yet.
 
 ## Targets and results
 
-Unless a row names another run, the figures come from the CI run R13 on a
-clean checkout of commit 0906db8 (see Runs, in the runs folder). Placement figures use
-ideal clocks and estimated parasitics. Figures that rest on the SRAM's
-typical-only timing view are estimates.
+Each row names the run behind its figure (see Runs, in the runs folder); the
+commit of each run is in the runs table. Figures that rest on the SRAM's
+typical-only timing view (paths through the macros, power, IR drop) are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate (FIGURE mpix_per_s, 0.704 ns) | at least 681 Mpix/s | 797.3 Mpix/s | R13, bench test=workload |
-| Slice placed setup slack at 704 ps (A0), SS, OCV | at least 0 | +31.6 ps | R13 |
-| Slice placed setup slack at 675 ps (B0) | at least -34 ps | +11.0 ps | R13 |
-| Top placed setup slack at 675 ps (trial global route) | at least -34 ps | +62.6 ps (+46.0 in R10 from the same inputs) | R13 |
-| Slice routed setup slack at 704 ps, SS | at least 0 | -21.7 ps (open) | R13 |
-| Slice routed hold slack, FF | at least 0 | -23.9 ps (open) | R13 |
-| Slice sign-off hold slack, FF / TT / SS | at least 0 | -17.1 / -14.6 / -9.7 ps (open) | R12 |
-| Slice router DRC violations | 0 | 0 | R13 |
-| Slice static IR drop (VDD, sign-off, 175 mW) | at most 1.0% | 0.44% | R12 |
-| Top static IR drop at placement (estimate) | at most 1.5% | 0.43% | R10 |
-| Slice cells after synthesis | at most 156,000 | 46,010 | R10 |
-| Top cells after synthesis | at most 66,000 | 9,294 | R10 |
-| Slice starting utilization and outline | 58%, about 1.6:1 | 57.9%, 342.4 x 216.0 um (1.585) | R10 |
-| SLVT share, routed slice | at most 32% | 11.2% | R11 |
-| Equivalence, last netlist against RTL | proved | proved: routed slice, placed top | R13 |
-| Whole sign-off, both levels | SIGNOFF PASS | not reached | |
+| Sustained rate (FIGURE mpix_per_s, 0.704 ns) | at least 681 Mpix/s | 797.3 Mpix/s | R20, bench test=workload |
+| Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | R20 |
+| Slice setup slack, sign-off, func SS / TT / FF | at least 0 | +23.9 / +76.6 / +98.4 ps | R20 |
+| Slice hold slack, sign-off, func SS / TT / FF | at least 0 | +23.1 / +15.9 / +10.1 ps | R20 |
+| Slice hold slack, sign-off, shift SS / TT / FF | at least 0 | +1.5 / +7.0 / +7.8 ps | R20 |
+| Slice router DRC violations | 0 | 0 | R16, R20 |
+| Slice static IR drop (sign-off, 176.2 mW at SS) | at most 1.0% | 0.32% | R20 |
+| Slice SLVT share, routed | at most 32% | 11.7% | R16 |
+| Slice SRAM clock lead at FF (routed, extracted) | at least 40 ps | 69.6 ps (124.9 ps at SS) | R21 |
+| Slice cells after synthesis | at most 156,000 | 45,986 | R20 |
+| Slice outline, starting utilization | 58%, about 1.6:1 | 342.414 x 216.0 um, 57.4%, 1.585:1 | R20 |
+| Slice die area | | 73,961 um2 | R20 |
+| Top whole sign-off | SIGNOFF PASS | see record R22 | R22 |
+| Top router DRC violations | 0 | 0 | R19 |
+| Top setup slack at 704 ps, the flow's own timing, SS | at least 0 | -92.7 ps (open) | R19 |
+| Top hold slack at 704 ps, the flow's own timing, FF | at least 0 | +2.8 ps | R19 |
+| Top SLVT share, routed | at most 32% | 26.8% | R19 |
+| Top die area | | 761.184 x 700.380 um, 533,117 um2 | R19 |
+| Flat timing across both levels, func SS setup | at least 0 | -33.6 ps (open, top input ports) | R21 |
+| Flat timing, func hold SS / FF | at least 0 | +22.1 / +5.3 ps | R21 |
+| Flat timing, shift setup SS, hold SS / FF | at least 0 | +1,424 / +22.1 / +5.3 ps | R21 |
+| Clock skew across both levels, registers, SS / FF | | 37.5 / 30.0 ps | R21 |
+| Equivalence, last netlists against RTL | proved | see the CI run | R23 |
 
 ## Open items
 
 The open items stand in signoff/pending with their figures:
 
-- The slice's input-port paths miss setup (-21.7 ps at SS) and hold (-23.9 ps
-  at FF) after routing. The input budget leaves about 85 ps once OCV is
-  applied to 320 ps of clock latency, so a hold buffer there costs setup.
-- 52 pins of the slice's scan_en buffer tree exceed the 320 ps slew limit, and
-  in_valid has no port buffer.
-- The slice's SRAM clock pins are balanced with the registers instead of
-  reaching them 40 ps early as planned. Hold into the macros is met by buffers.
-- The top is placed but has no clock tree or routing, and no whole sign-off
-  run. The B0 ECO scripts, the hand-off views of the top and `make signoff`
-  do not exist yet.
-- Three mutants survive (a reset value of the accumulator, the sequencer's
-  reset, one bubble in the builder). Each is argued unobservable at the ports
-  in Runs, record R09.
+- The top's s_axis input-port paths into the ingress skid buffer miss setup:
+  -92.7 ps at SS in the flow's own timing (which adds pessimism to aim at
+  sign-off) and -33.6 ps in the flat timing, whose port budgets count from the
+  mean over both levels' registers. The top's tree is deep (registers at
+  about 726 ps at SS), and the derates on it take about 70 ps of the input
+  budget.
+- The top's whole sign-off results are in record R22; any check that it
+  failed is listed there and in signoff/pending.
+- Two of the slice's mutants survive (the slice arbiter's last grant, an
+  output FIFO entry reset), and three of the top's; each is argued in Runs,
+  records R09 and R17.
+- There are no B0 ECO scripts yet, and no run at the B0 period past placement.
+- CI takes longer than its 30-minute aim (record R23).
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-took about 55 minutes on this machine under load, against an aim of 30, most
-of it in the mutation run.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 
 | Target | What it does |
 |---|---|
-| `make ci` | lock, design, bench and mutants; both levels through placement and the slice through routing and GDS; early sign-off; floorplan, scan, flow-slack and routed-slack checks; equivalence; four-state reset check; scan flush; each own check on a damaged copy |
+| `make ci` | lock; in one lane the function checks (bench, mutants and coverage at the top, bench and coverage at the slice, four-state reset check); in the other both levels from RTL to routed GDS and views, early sign-off, floorplan, flow-slack and routed-slack checks, flat timing and clock report, equivalence, scan flush, and each own check on a damaged copy |
+| `make signoff` | every level from a clean checkout to GDS, each level's whole sign-off run, and every own check; fails unless every level gives SIGNOFF PASS |
 | `make bench`, `make bench-p1` | the testbench at 12 pipelines, and at 6 (PIPES_PER_SLICE = 1) |
 | `make layout-slice views-slice` | the slice from synthesis through placement, and its views |
-| `make final-slice` | the slice through clock tree, routing, fill, GDS and final views |
+| `make final-slice` | the slice through clock tree, routing, timing ECO, fill, GDS and final views |
 | `make layout-top` | the top from synthesis through placement (after the slice views exist) |
+| `make final-top` | the top through clock tree, routing, timing ECO, fill, GDS and its hand-off views |
+| `make flat-timing clock-report` | timing of both levels flat, and insertion delay and skew across them |
 | `make equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top` | the project's own checks |
 | `make pictures pictures-routed` | the layout pictures in doc/images |
 
@@ -83,7 +93,7 @@ equivalence, with their versions and steps), OpenROAD, KLayout and Verilator.
 
 ## Documents
 
-- doc/spec.rst: the specification, with its floorplan, clocking and derived sizes
+- doc/spec.rst: the specification, with its floorplan, clocking, derived sizes and the RTL freeze
 - doc/interface.rst: ports, formats, configuration, sender rules and reset
 - doc/design_review.rst: the review findings and the test or run covering each
 - doc/integration.rst: notes for chip integration
