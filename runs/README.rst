@@ -523,7 +523,24 @@ shift mode (8 crossing endpoints), which the top's own timing could not see;
 the views now keep those arcs and the misses are gone. Every failing setup
 endpoint is a top-only s_axis input-port path into the ingress skid buffer.
 The flat session counts the port budgets from the mean over both levels'
-registers, about 8 ps later than the top's own mean.
+registers, about 8 ps later than the top's own mean. The worst path reads:
+
+.. code-block:: text
+
+   789.2 ^ u_slice2/.../word_q[7]$_DFF_P_/CLK   (reference register, late)
+  1070.8 v input external delay                  (281.6 ps, 40% of the period)
+  1118.2 v hold18515/Y (BUFx2_ASAP7_75t_R)
+   ...     six more hold buffers, 40 ps each
+  1379.2 v u_ingress.u_input_skid.spare_data[52]$_DFFE_PP_/D
+   -33.6   slack (VIOLATED)
+
+The specification's input budget allows no earliest change after the mean
+arrival (input_pct [0, 40]), and the top's registers sit about 726 ps down a
+tree that must match the slices' insertion, so the 5% derates on the reference
+branch and on the capture branch (no pessimism is removed between them) take
+about 70 ps of hold, which seven hold buffers (about 280 ps at SS) repay at
+the cost of setup. A shallower clock branch for the input stage, or a tree
+with less latency, is the next step; neither was tried.
 
 The clock report of the same session reads, at SS and FF:
 
