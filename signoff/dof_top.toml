@@ -89,6 +89,16 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n is asynchronous to clk and passes the two-flop synchronizer"
 
+# In func mode the top's scan inputs are untimed, and each reaches only the
+# deselected scan input of a slice's first scan flop, through the slice's
+# view; scan_en holds the choice. The shift mode times them.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan_in is held in func mode and reaches only deselected scan inputs of the slices; the shift mode times these paths"
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
