@@ -130,6 +130,11 @@ $(eval $(call slice_step,5_route,route,$(SLICE)/5_1_grt.odb))
 $(eval $(call slice_step,5_2_eco,eco,$(SLICE)/5_route.odb))
 $(eval $(call slice_step,6_final,finish,$(SLICE)/5_2_eco.odb))
 
+# The finish step writes the netlist, parasitics and constraints beside its
+# database.
+$(addprefix $(SLICE)/6_final.,v spef sdc def): $(SLICE)/6_final.odb
+	@test -f $@
+
 floorplan-slice: $(SLICE)/2_floorplan.odb
 
 place-slice: $(SLICE)/3_place.odb

@@ -105,6 +105,11 @@ $(eval $(call top_step,6_final,finish,$(TOP)/5_2_eco.odb))
 $(addprefix $(TOP)/,4_1_tree.odb 4_2_repair.odb 4_cts.odb 5_1_grt.odb 5_route.odb 5_2_eco.odb 6_final.odb views/dof_top_ss.lib \
   views/dof_top_tt.lib views/dof_top_ff.lib): THREADS := 6
 
+# The finish step writes the netlist, parasitics and constraints beside its
+# database.
+$(addprefix $(TOP)/6_final.,v spef sdc def): $(TOP)/6_final.odb
+	@test -f $@
+
 cts-top: $(TOP)/4_cts.odb
 
 route-top: $(TOP)/5_route.odb
