@@ -39,7 +39,7 @@ R19  dof_top    route      -92.7 at 704   -19,488   +2.8 (FF)   none      0    2
 R20  dof_slice  sign-off   +23.9 (SS)     --        +1.5        --        0    SIGNOFF PASS         a5cd0d0
 R21  both       flat       -33.6 (SS)     -3,090    +5.3 (FF)   --        --   173 top endpoints    56a3eb4
 R22  dof_top    sign-off   see record     --        --          --        --   see record           TBD
-R23  both       CI         see record     --        --          --        --   see record           56a3eb4
+R23  both       CI         passed         --        --          --        0    both levels routed   2a5ec86
 ===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 
 Records
@@ -553,3 +553,21 @@ Latest slice mean past the top's     16.0 ps     14.8 ps
 SRAM lead over the slice registers   124.9 ps    69.6 ps
 Register skew across both levels     37.5 ps     30.0 ps
 ===================================  ==========  ==========
+
+R23 CI on a clean checkout, both levels routed
+----------------------------------------------
+
+CI ran on a clean checkout of commit 2a5ec86 with an empty HOME and passed in
+40 minutes, against an aim of 30. The function lane (bench, mutants and
+coverage at the top, bench and coverage at the slice, four-state reset)
+ran beside the layout lane, and the top's mutation run took 34 minutes of it.
+The layout lane repeated the figures of R16, R19 and R21 exactly: the slice
+at +6.9 ps setup at SS and +4.6 ps hold at FF, the top with 0 router
+violations, -92.7 ps setup at 704 ps in the flow's own timing (pending) and
++2.8 ps hold, the flat timing at -33.6 ps setup at func SS (pending) and
++5.3 ps hold at FF. The placed top read +12.9 ps at 675 ps. Equivalence
+proved the slice's ECO netlist and the top's ECO netlist equal to the RTL,
+the four-state runs showed no unknown control output after reset, all 28 scan
+chains flushed on the routed netlists, and each own check failed as expected
+on its damaged copy. An earlier CI run of commit 56a3eb4 stopped at the top's
+views, since make had no rule for the top's 6_final.v on a clean build.

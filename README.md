@@ -49,7 +49,8 @@ estimates.
 | Flat timing, func hold SS / FF | at least 0 | +22.1 / +5.3 ps | R21 |
 | Flat timing, shift setup SS, hold SS / FF | at least 0 | +1,424 / +22.1 / +5.3 ps | R21 |
 | Clock skew across both levels, registers, SS / FF | | 37.5 / 30.0 ps | R21 |
-| Equivalence, last netlists against RTL | proved | see the CI run | R23 |
+| Equivalence, last netlists against RTL | proved | proved: slice and top after their timing ECO | R23 |
+| CI on a clean checkout | passes, aim 30 minutes | passed in 40 minutes | R23 |
 
 ## Open items
 
@@ -67,7 +68,8 @@ The open items stand in signoff/pending with their figures:
   output FIFO entry reset), and three of the top's; each is argued in Runs,
   records R09 and R17.
 - There are no B0 ECO scripts yet, and no run at the B0 period past placement.
-- CI takes longer than its 30-minute aim (record R23).
+- CI takes 40 minutes against its 30-minute aim (record R23), 34 of them in the
+  top's mutation run.
 
 ## Using the repository
 
