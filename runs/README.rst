@@ -38,7 +38,7 @@ R18  both       flat       -48.8 (SS)     --        -108.2      --        --   t
 R19  dof_top    route      -92.7 at 704   -19,488   +2.8 (FF)   none      0    23,060, SLVT 26.8%   56a3eb4
 R20  dof_slice  sign-off   +23.9 (SS)     --        +1.5        --        0    SIGNOFF PASS         a5cd0d0
 R21  both       flat       -33.6 (SS)     -3,090    +5.3 (FF)   --        --   173 top endpoints    56a3eb4
-R22  dof_top    sign-off   see record     --        --          --        --   see record           TBD
+R22  dof_top    sign-off   -22.6 (SS)     --        +7.9 (FF)   --        0    see record           6f1430e
 R23  both       CI         passed         --        --          --        0    both levels routed   2a5ec86
 ===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 
@@ -571,3 +571,32 @@ the four-state runs showed no unknown control output after reset, all 28 scan
 chains flushed on the routed netlists, and each own check failed as expected
 on its damaged copy. An earlier CI run of commit 56a3eb4 stopped at the top's
 views, since make had no rule for the top's 6_final.v on a clean build.
+
+R22 Sign-off of the routed top
+------------------------------
+
+A run of the timing, electrical and clock checks alone on the R19 top
+(signoff run signoff/dof_top.toml --only slack,electrical,clocks,ir, its own
+output folder; it was stopped before its ir check ended, to free the machine)
+gave these slacks:
+
+=============  ==========  ==========
+Mode, corner   Setup       Hold
+=============  ==========  ==========
+func SS        -22.6 ps    +21.7 ps
+func TT        +105.6 ps   +13.0 ps
+func FF        +165.4 ps   +7.9 ps
+shift SS       +1,486 ps   +21.7 ps
+shift TT       +1,811 ps   +13.0 ps
+shift FF       +1,983 ps   +7.9 ps
+=============  ==========  ==========
+
+The setup miss lies on the s_axis input-port paths into the ingress skid
+buffer (record R21), and stands in signoff/pending. No pin breaks a slew or
+capacitance limit: the scan enable's pins, which broke the 320 ps limit in
+the first routed top, now reach 247 ps at most. The first whole run failed
+structure on 53 unread inputs and 4 constant outputs, all bits that the
+interface leaves unused, which are now listed under allow with that reason;
+the second was stopped when its crossings check found the top's untimed scan
+inputs reaching the slices' scan pins in func mode, now a listed static
+crossing.
