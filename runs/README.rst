@@ -600,3 +600,29 @@ interface leaves unused, which are now listed under allow with that reason;
 the second was stopped when its crossings check found the top's untimed scan
 inputs reaching the slices' scan pins in func mode, now a listed static
 crossing.
+
+The third whole run (signoff run signoff/dof_top.toml --record, on commit
+261ee41) was stopped after 75 minutes, when this work had to end, without a
+verdict. The lines it had written read:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        13 of 13 items passed, 495 s
+   PASS  coverage     3 of 3 items passed, 688 s
+   PASS  gatesim      20 of 20 items passed, 702 s
+   PASS  crossings    4 of 4 items passed, 780 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 1800 s
+   PASS  mutants      2 of 2 items passed, 2865 s
+   PASS  grid         7 of 7 items passed, 4026 s
+
+drc, routing, lvs, power, ir, macros, levels and the timing checks of that run
+did not report, so the top has no sign-off verdict, and its static drop
+against the bumps is not measured. The grid check alone took 67 minutes; a
+whole run of the top needs about two hours on this machine.

@@ -15,8 +15,9 @@ top level (`dof_top`). The design targets ASAP7 at 1.42 GHz (A0), and
 **Status: the slice is signed off at A0; the top is not.** Both levels are
 routed to GDS with 0 router violations, and the RTL is frozen (see the
 specification, section RTL freeze). The slice's whole sign-off run gave
-SIGNOFF PASS (run R20). The top's whole sign-off run is record R22, and its
-open items stand in signoff/pending. There are no B0 ECO scripts yet.
+SIGNOFF PASS (run R20). The top misses setup by -22.6 ps at func SS on its
+input ports (pending), and its whole sign-off run had not reached a verdict
+when this work stopped (record R22). There are no B0 ECO scripts yet.
 
 ## Targets and results
 
@@ -39,7 +40,9 @@ estimates.
 | Slice cells after synthesis | at most 156,000 | 45,986 | R20 |
 | Slice outline, starting utilization | 58%, about 1.6:1 | 342.414 x 216.0 um, 57.4%, 1.585:1 | R20 |
 | Slice die area | | 73,961 um2 | R20 |
-| Top whole sign-off | SIGNOFF PASS | see record R22 | R22 |
+| Top whole sign-off | SIGNOFF PASS | no verdict: 13 checks passed, the rest unfinished | R22 |
+| Top setup / hold slack, sign-off, func SS | at least 0 | -22.6 ps (open) / +21.7 ps | R22 |
+| Top hold slack, sign-off, func FF / shift FF | at least 0 | +7.9 / +7.9 ps | R22 |
 | Top router DRC violations | 0 | 0 | R19 |
 | Top setup slack at 704 ps, the flow's own timing, SS | at least 0 | -92.7 ps (open) | R19 |
 | Top hold slack at 704 ps, the flow's own timing, FF | at least 0 | +2.8 ps | R19 |
@@ -62,8 +65,11 @@ The open items stand in signoff/pending with their figures:
   mean over both levels' registers. The top's tree is deep (registers at
   about 726 ps at SS), and the derates on it take about 70 ps of the input
   budget.
-- The top's whole sign-off results are in record R22; any check that it
-  failed is listed there and in signoff/pending.
+- The top's whole sign-off run passed every check that it finished (lock,
+  size, structure, design, equiv, rtl, bench, coverage, gatesim, crossings,
+  placement, mutants, grid) but had not finished drc, routing, ir and the
+  checks after them when this work stopped, so the top has no verdict yet (record R22).
+  Its IR drop against the bumps is therefore not measured.
 - Two of the slice's mutants survive (the slice arbiter's last grant, an
   output FIFO entry reset), and three of the top's; each is argued in Runs,
   records R09 and R17.
