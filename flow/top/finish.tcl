@@ -78,3 +78,20 @@ puts $summary [format "%-36s %10.1f ps" "Worst setup slack, SS, at $a0_period ps
 puts $summary [format "%-36s %10.1f ps" "Total negative setup slack, SS, at $a0_period ps" [total_negative_slack -max -scene SS]]
 puts $summary [format "%-36s %10.1f ps" "Worst hold slack, FF, at $a0_period ps" [worst_slack -min -scene FF]]
 close $summary
+
+# The same slack without the layout's timing aim: tables and derates only,
+# as sign-off times them. The aim's coupling reads late edges at the ingress
+# skid buffer's inputs about 70 ps later than the tables do.
+# The views' hook lifts the aim; without it these lines would repeat the
+# aimed slack, so they are not written.
+if {![info exists ::env(FLOW_HOOKS)] || ![file exists [file join $::env(FLOW_HOOKS) views.tcl]]} {
+  error "finish: no hook lifts the timing aim, so the tables' slack cannot be reported"
+}
+run_hook views
+read_parasitics
+set summary [open $report_dir/6_final.rpt a]
+puts $summary [format "%-36s %10.1f ps" "Worst setup slack, SS, at $a0_period ps, tables" [worst_slack -max -scene SS]]
+puts $summary [format "%-36s %10.1f ps" "Worst hold slack, FF, at $a0_period ps, tables" [worst_slack -min -scene FF]]
+puts $summary [format "%-36s %10.1f ps" "Worst hold slack, SS, at $a0_period ps, tables" [worst_slack -min -scene SS]]
+close $summary
+report_checks -path_delay max -scenes SS -group_path_count 5 > $report_dir/6_final_tables_setup.rpt
