@@ -69,6 +69,87 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # the thresholds share their footprints, so no wire moves.
 repair_timing -recover_power 100 -skip_size_down
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Setup repair takes buffers out next to some ports, and hold repair puts
+# its buffers behind the first gate, so about fifty ports end up on logic.
+# Each such port gets a buffer beside that logic, and the first hold buffer
+# behind the logic on each of its paths goes, so that the paths keep their
+# delay.
+set port_buffer BUFx4f_ASAP7_75t_SL
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+set port_buffers 0
+set moved_holds 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set logic {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![is_buffer $inst]} {
+      lappend logic "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $logic] == 0} {
+    continue
+  }
+  if {[$bterm getIoType] ne "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+    continue
+  }
+  set holds {}
+  foreach pin $logic {
+    set path [lindex [find_timing_paths -from [get_ports [$bterm getName]] -through [get_pins $pin] \
+                        -path_delay max -scenes SS] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set behind 0
+    foreach point [get_property $path points] {
+      set point_pin [get_full_name [get_property $point pin]]
+      if {$point_pin eq $pin} {
+        set behind 1
+        continue
+      }
+      set cell [file dirname $point_pin]
+      if {$behind && [string match hold* $cell] && $cell ni $holds} {
+        lappend holds $cell
+        break
+      }
+    }
+  }
+  set x 0
+  set y 0
+  foreach pin $logic {
+    lassign [[$block findInst [file dirname $pin]] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $logic]
+  insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $logic] \
+    -location [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+  foreach cell $holds {
+    remove_buffers [list $cell]
+    if {[$block findInst $cell] ne "NULL"} {
+      error "eco: hold buffer $cell was not removed"
+    }
+    incr moved_holds
+  }
+}
+puts "eco: $port_buffers ports buffered again, $moved_holds hold buffers taken out behind them"
+
 # Cells that kept their master keep their place; new and resized cells are
 # legalized around them.
 set locked {}
@@ -137,6 +218,8 @@ save_stage 5_2_eco 1
 stage_summary 5_2_eco_after
 
 set report [open $report_dir/5_2_eco.rpt w]
+puts $report [format "%-28s %8d" "Ports buffered again" $port_buffers]
+puts $report [format "%-28s %8d" "Hold buffers moved to ports" $moved_holds]
 puts $report [format "%-28s %8d" "Nets routed again" $rerouted]
 puts $report [format "%-28s %8d" "Router violations" $violations]
 puts $report [format "%-28s %8d" "Wiring faults" $opens]
