@@ -257,7 +257,7 @@ ci:
 ci-function:
 	signoff run signoff/dof_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-dof_top-function
 	signoff run signoff/dof_slice.toml --only lock,design,bench,coverage --out build/signoff/ci-dof_slice-function
-	$(MAKE) xcheck check-xcheck-fault
+	$(MAKE) xcheck check-xcheck-fault check-cell-drop-fault
 
 ci-layout:
 	$(MAKE) final-slice
@@ -637,6 +637,25 @@ define signoff_level
 	test "$$verdict" = "SIGNOFF PASS"
 endef
 
+# Drop at the top's own cells, from the pin voltages of the top's sign-off
+# run. Sign-off loads each slice's power at a few points of its supply
+# straps, so its figure at the slices stands open, and each slice's own drop
+# comes from the slice's run. 1.5% is the top's share of the drop.
+CELL_DROP = python3 scripts/check_cell_drop.py
+
+.PHONY: cell-drop-top check-cell-drop-fault
+
+cell-drop-top:
+	$(CELL_DROP) $(SIGNOFF_OUT)/dof_top/ir/VDD.voltage.csv 0.63 1.5 --block u_slice --net VDD
+	$(CELL_DROP) $(SIGNOFF_OUT)/dof_top/ir/VSS.voltage.csv 0.63 1.5 --block u_slice --net VSS
+
+check-cell-drop-fault:
+	mkdir -p build
+	$(CELL_DROP) tests/cases/cell_drop_met.csv 0.63 1.5 --block u_slice --net VDD
+	! $(CELL_DROP) tests/cases/cell_drop_missed.csv 0.63 1.5 --block u_slice --net VDD \
+	  > build/cell_drop_missed.log
+	grep -q '^CELL DROP FAIL VDD: 15.00 mV' build/cell_drop_missed.log
+
 signoff-slice:
 	$(call signoff_level,dof_slice)
 
@@ -654,7 +673,7 @@ SIGNOFF_LEVELS := signoff-slice signoff-top
 SIGNOFF_CHECKS := check-route-slice check-flow-slack check-floorplan \
                   flat-timing clock-report equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top \
                   check-floorplan-fault check-flat-fault check-clock-fault check-equiv-fault \
-                  check-xcheck-fault check-scan-fault
+                  check-xcheck-fault check-scan-fault cell-drop-top check-cell-drop-fault
 
 signoff:
 	@failed=""; \
