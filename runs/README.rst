@@ -12,7 +12,9 @@ OCV and 20 ps of uncertainty, with ideal clocks at placement. Hold is at the
 same stage. A dash means the stage did not give the figure. Runs R01 to R09
 and R11 to R12 were made on working trees while the files were written. The commit named is
 the first that holds the scripts of the run, and the RTL may differ from it in
-the top logic.
+the top logic. Run R24 tried script changes that did not land, on a
+copy of the build, and its record describes them. Its row gives the best
+attempt's setup by the tables (the aim lifted).
 
 ===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 Run  Level      Stage      WNS (ps)       TNS (ps)  Hold (ps)   Overflow  DRC  Cells, area          Commit
@@ -40,6 +42,9 @@ R20  dof_slice  sign-off   +23.9 (SS)     --        +1.5        --        0    S
 R21  both       flat       -33.6 (SS)     -3,090    +5.3 (FF)   --        --   173 top endpoints    56a3eb4
 R22  dof_top    sign-off   -22.6 (SS)     --        +7.9 (FF)   --        0    see record           6f1430e
 R23  both       CI         passed         --        --          --        0    both levels routed   2a5ec86
+R24  dof_top    route      +22.5 (tbl.)   --        +7.5 (FF)   none      0    SLVT 35.9%, dropped  d542ad7
+R25  dof_top    sign-off   -22.6 (SS)     --        +7.9 (FF)   --        0    SIGNOFF FAIL         d542ad7
+R26  dof_top    route      -24.0 (tbl.)   --        +8.0 (FF)   none      0    port buffers, 27.1%  see R26
 ===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 
 Records
@@ -626,3 +631,129 @@ drc, routing, lvs, power, ir, macros, levels and the timing checks of that run
 did not report, so the top has no sign-off verdict, and its static drop
 against the bumps is not measured. The grid check alone took 67 minutes; a
 whole run of the top needs about two hours on this machine.
+
+R24 Input-port setup at the top: three attempts
+-----------------------------------------------
+
+The top's last setup miss lies on the s_axis input-port paths into the
+ingress skid buffer (records R21 and R22). Timing the R19 layout with the
+layout's timing aim lifted, as the final report of the top now does, gives
+-22.1 ps of setup at SS, +8.0 ps of hold at FF and +22.1 ps at SS, within
+0.5 ps of sign-off. The aimed figures read about 70 ps worse on these paths,
+since the aim counts coupling on the wire from the skid buffer's multiplexer
+into each register's D pin. The 145 failing endpoints keep 30 to 43 ps of
+hold at FF by the tables, and each carries a chain of six to nine hold
+buffers. With the aim, the same endpoints keep about 18 ps less, because the
+aim also counts coupling on early edges.
+
+Three attempts were made on copies of the top's build, each judged on the
+routed and extracted top. None landed.
+
+=====================================  ==========  ==========  ==========  ======
+Attempt                                Setup SS,   Hold FF,    Hold FF,    SLVT
+                                       tables      tables      aimed
+=====================================  ==========  ==========  ==========  ======
+R19 layout, as landed                  -22.1 ps    +8.0 ps     +2.8 ps     26.8%
+Hold chains trimmed in the ECO         -7.5 ps     +8.0 ps     -9.8 ps     26.8%
+Hold repair before routing at -0.01    -2.0 ps     +4.4 ps     -10.5 ps    30.5%
+Ingress registers clocked earlier      +22.5 ps    +7.5 ps     +0.8 ps     35.9%
+The same, no SLVT repair buffers       +3.1 ps     +7.4 ps     -2.9 ps     12.6%
+=====================================  ==========  ==========  ==========  ======
+
+* Trimming the chains in the ECO (a buffer inside each chain taken out while
+  the endpoint kept the hold margin on estimated wires, then a hold repair on
+  the extracted routes) removed 137 buffers. Once extracted, the joined nets
+  read faster on their early edges, and hold missed by -9.8 ps at FF at the
+  egress skid buffer's m_axis_tready and output paths, which the second hold
+  repair could not mend without breaking setup.
+* A hold margin just under zero before routing stops the router's hold repair
+  from padding endpoints beyond the aim. The repairs then took a different
+  course (5,589 nets routed again in the ECO), the SLVT share rose and hold
+  missed by -10.5 ps in the aimed timing.
+* Hanging the skid buffer's 173 registers from a higher point of their
+  branch (a buffer for each of their ten leaf nets) eased their input hold,
+  and setup at SS came to +22.5 ps. The repairs then took the SLVT share to
+  35.9%, over the limit of 32%, mainly in repair buffers (1,080 BUFx2 and
+  1,237 BUFx6f in SLVT). With SLVT buffers kept out of repair the share fell
+  to 12.6%, but setup came to +3.1 ps and aimed hold to -2.9 ps. The skid
+  registers then sat 27 ps (SS) ahead of the mean register arrival, the
+  earliest 43 ps ahead, outside the window in which sign-off holds port
+  registers to the mean (5% of the period or 30 ps).
+
+The miss stays listed in signoff/pending at its sign-off figure. A tree with
+less latency to the slices (the trunk to the slice clk pins takes 409 ps at
+SS, and the 5% derates on the 726 ps to the registers take about 70 ps of the
+input budget) is the remaining remedy; it was not tried.
+
+R25 Whole sign-off of the top: SIGNOFF FAIL
+-------------------------------------------
+
+The whole run of the R19 top (signoff run signoff/dof_top.toml --record, on
+commit d542ad7, 2 hours 20 minutes) reached a verdict:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 5927 s
+         fail port_buffers: 52 ports meet logic with no buffer or pad between: m_axis_tready, rst_n, s_axis_tdata[0], ...
+   OPEN  slack        35 of 36 items passed, 5927 s
+         fail setup/func/SS: -0.022556 ns (at least 0), s_axis_tdata[78] to u_ingress.u_input_skid.spare_data[52]$_DFFE_PP_/D
+   FAIL  ir           0 of 2 items passed, 7693 s
+         fail drop/VDD: 2.959 % (at most 1.5), 18.6 mV at u_slice0 (203.463, 122.241)
+         fail drop/VSS: 1.6578 % (at most 1.5), 10.4 mV at u_slice2 (203.463, 350.184)
+   SIGNOFF FAIL dof_top (not signed off): 26 passed; failed: ir, electrical; open: slack
+
+The 26 other checks passed, among them lock, size, structure, design, equiv,
+rtl, coverage, bench, gatesim, crossings, grid, macros, placement, mutants,
+lvs, power (1,067 mW), parasitics, corners, drc, constrained, clocks,
+exceptions, sdc, routing, levels and goals.
+
+* electrical: the top never buffered its ports, and hold repair happened to
+  put buffers behind most of them. The timing ECO now puts a buffer beside
+  the logic of each such port and takes out the first hold buffer behind
+  that logic on each of its paths (record R26).
+* ir: the drop reads high only at the six slice instances, at single points
+  on each slice's centre line. The current file shows each slice's power
+  entering its M6 supply straps at those points (about 5 mA a strap), while
+  every cell of the top drops at most 3.06 mV on VDD (0.49%) and 4.56 mV on
+  VSS (0.72%). In the slice itself the current enters all along the rails,
+  and the slice's own run reads 0.32%. The item stands in signoff/pending as
+  a fault of the command's model of a hardened block, and
+  scripts/check_cell_drop.py (make cell-drop-top) holds the top's own cells
+  to the top's share of 1.5% on the same run's pin voltages. It was seen to
+  fail on a copy with one cell at 15 mV (make check-cell-drop-fault).
+* slack: as in record R22.
+
+R26 Port buffers on the routed top
+----------------------------------
+
+With the port buffers of record R25 added in the timing ECO, the flow
+rebuilt the top from its routed database (make final-top) and a run of
+signoff run signoff/dof_top.toml --only electrical,slack,clocks,routing
+(its own output folder) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.021936 ns (at least 0), s_axis_tdata[92] to u_ingress.u_input_skid.main_data[66]$_DFFE_PP_/D
+   PASS  clocks       10 of 10 items passed
+   PASS  routing      5 of 5 items passed
+
+=========================================  ==========  ==========
+Figure                                     R19         R26
+=========================================  ==========  ==========
+Ports on logic (sign-off)                  52          4
+Setup, sign-off, func SS                   -22.6 ps    -21.9 ps
+Hold, sign-off, FF                         +7.9 ps     +7.9 ps
+Setup, flow, SS at 704 ps, tables          -22.1 ps    -24.0 ps
+Hold, flow, FF at 704 ps, aimed            +2.8 ps     +2.5 ps
+SLVT share                                 26.8%       27.1%
+Router violations                          0           0
+=========================================  ==========  ==========
+
+The four scan outputs are driven straight by the slices' scan_out pins,
+which the ECO step passes over because their driver is a hardened block.
+They stand in signoff/pending. A first try that buffered every port ahead
+of the repairs came to -2.7 ps by the tables but took the SLVT share to
+34.6%, and one with a plain BUFx4 at each port lost 26 ps; neither was kept.

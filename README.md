@@ -15,9 +15,13 @@ top level (`dof_top`). The design targets ASAP7 at 1.42 GHz (A0), and
 **Status: the slice is signed off at A0; the top is not.** Both levels are
 routed to GDS with 0 router violations, and the RTL is frozen (see the
 specification, section RTL freeze). The slice's whole sign-off run gave
-SIGNOFF PASS (run R20). The top misses setup by -22.6 ps at func SS on its
-input ports (pending), and its whole sign-off run had not reached a verdict
-when this work stopped (record R22). There are no B0 ECO scripts yet.
+SIGNOFF PASS (run R20). The top's whole run (R25, commit d542ad7) gave
+SIGNOFF FAIL: 26 checks passed, setup at func SS misses by -22.6 ps on the
+input ports (pending), 52 ports met logic without a buffer (now 4, record
+R26, pending), and the drop check failed at the slices' lumped supply
+current (pending as a fault of the command; the top's own cells drop 0.49%
+and 0.72%). The figures of R26 come from the layout of this commit's flow.
+There are no B0 ECO scripts yet.
 
 ## Targets and results
 
@@ -40,13 +44,17 @@ estimates.
 | Slice cells after synthesis | at most 156,000 | 45,986 | R20 |
 | Slice outline, starting utilization | 58%, about 1.6:1 | 342.414 x 216.0 um, 57.4%, 1.585:1 | R20 |
 | Slice die area | | 73,961 um2 | R20 |
-| Top whole sign-off | SIGNOFF PASS | no verdict: 13 checks passed, the rest unfinished | R22 |
-| Top setup / hold slack, sign-off, func SS | at least 0 | -22.6 ps (open) / +21.7 ps | R22 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; ir, electrical failed; slack open | R25 |
+| Top setup / hold slack, sign-off, func SS | at least 0 | -21.9 ps (open) / +21.7 ps | R26, R22 |
 | Top hold slack, sign-off, func FF / shift FF | at least 0 | +7.9 / +7.9 ps | R22 |
-| Top router DRC violations | 0 | 0 | R19 |
-| Top setup slack at 704 ps, the flow's own timing, SS | at least 0 | -92.7 ps (open) | R19 |
-| Top hold slack at 704 ps, the flow's own timing, FF | at least 0 | +2.8 ps | R19 |
-| Top SLVT share, routed | at most 32% | 26.8% | R19 |
+| Top ports with a buffer (sign-off electrical) | every port | all but scan_out[0] to [3] (open) | R26 |
+| Top static IR drop, sign-off, VDD / VSS | at most 1.5% | 2.96% / 1.66% at the slices' lumped current (open, tool) | R25 |
+| Top static IR drop at its own cells, VDD / VSS | at most 1.5% | 0.49% / 0.72% | R25, make cell-drop-top |
+| Top power, sign-off workload | | 1,067 mW | R25 |
+| Top router DRC violations | 0 | 0 | R25, R26 |
+| Top setup slack at 704 ps, the flow's own timing, SS | at least 0 | -133.3 ps aimed, -24.0 ps by the tables (open) | R26 |
+| Top hold slack at 704 ps, the flow's own timing, FF | at least 0 | +2.5 ps | R26 |
+| Top SLVT share, routed | at most 32% | 27.1% | R26 |
 | Top die area | | 761.184 x 700.380 um, 533,117 um2 | R19 |
 | Flat timing across both levels, func SS setup | at least 0 | -33.6 ps (open, top input ports) | R21 |
 | Flat timing, func hold SS / FF | at least 0 | +22.1 / +5.3 ps | R21 |
@@ -59,22 +67,24 @@ estimates.
 
 The open items stand in signoff/pending with their figures:
 
-- The top's s_axis input-port paths into the ingress skid buffer miss setup:
-  -92.7 ps at SS in the flow's own timing (which adds pessimism to aim at
-  sign-off) and -33.6 ps in the flat timing, whose port budgets count from the
-  mean over both levels' registers. The top's tree is deep (registers at
-  about 726 ps at SS), and the derates on it take about 70 ps of the input
-  budget.
-- The top's whole sign-off run passed every check that it finished (lock,
-  size, structure, design, equiv, rtl, bench, coverage, gatesim, crossings,
-  placement, mutants, grid) but had not finished drc, routing, ir and the
-  checks after them when this work stopped, so the top has no verdict yet (record R22).
-  Its IR drop against the bumps is therefore not measured.
+- The top's s_axis input-port paths into the ingress skid buffer miss setup
+  at func SS by -21.9 ps at sign-off (R26). The top's tree is deep
+  (registers at about 726 ps at SS), and the derates on it take about 70 ps
+  of the input budget. Three attempts (record R24) missed it; a tree with less
+  latency to the slices was not tried.
+- The top's four scan outputs are driven straight by the slices' scan_out
+  pins, with no buffer at the port (sign-off electrical, R26).
+- Sign-off loads each slice's power at single points of its supply straps,
+  which reads 2.96% of drop there (R25). This is listed as a fault of the
+  command's model; the project's own check on the same run's pin voltages
+  (make cell-drop-top) reads 0.49% and 0.72% at the top's own cells.
+- The top's whole sign-off has not been run again since the port buffers
+  changed (R26 ran its timing, electrical, clock and routing checks).
 - Two of the slice's mutants survive (the slice arbiter's last grant, an
   output FIFO entry reset), and three of the top's; each is argued in Runs,
   records R09 and R17.
 - There are no B0 ECO scripts yet, and no run at the B0 period past placement.
-- CI takes 40 minutes against its 30-minute aim (record R23), 34 of them in the
+- CI took 40 minutes against its 30-minute aim (record R23), 34 of them in the
   top's mutation run.
 
 ## Using the repository
