@@ -757,3 +757,10 @@ which the ECO step passes over because their driver is a hardened block.
 They stand in signoff/pending. A first try that buffered every port ahead
 of the repairs came to -2.7 ps by the tables but took the SLVT share to
 34.6%, and one with a plain BUFx4 at each port lost 26 ps; neither was kept.
+
+On the same layout, make check-route-top, flat-timing, equiv-top and
+scan-flush-top passed against the pending list: flat setup at func SS
+-35.8 ps (pending, the same input-port paths), flat hold +21.5 ps at SS and
++8.0 ps at FF, shift setup +1,471 ps, the top's ECO netlist proved equal to
+the RTL, and every top scan chain flushed. The top's whole sign-off run and
+CI were not run again on this layout.

@@ -56,9 +56,9 @@ estimates.
 | Top hold slack at 704 ps, the flow's own timing, FF | at least 0 | +2.5 ps | R26 |
 | Top SLVT share, routed | at most 32% | 27.1% | R26 |
 | Top die area | | 761.184 x 700.380 um, 533,117 um2 | R19 |
-| Flat timing across both levels, func SS setup | at least 0 | -33.6 ps (open, top input ports) | R21 |
-| Flat timing, func hold SS / FF | at least 0 | +22.1 / +5.3 ps | R21 |
-| Flat timing, shift setup SS, hold SS / FF | at least 0 | +1,424 / +22.1 / +5.3 ps | R21 |
+| Flat timing across both levels, func SS setup | at least 0 | -35.8 ps (open, top input ports) | R26 layout, make flat-timing |
+| Flat timing, func hold SS / FF | at least 0 | +21.5 / +8.0 ps | R26 layout, make flat-timing |
+| Flat timing, shift setup SS, hold SS / FF | at least 0 | +1,471 / +21.5 / +8.0 ps | R26 layout, make flat-timing |
 | Clock skew across both levels, registers, SS / FF | | 37.5 / 30.0 ps | R21 |
 | Equivalence, last netlists against RTL | proved | proved: slice and top after their timing ECO | R23 |
 | CI on a clean checkout | passes, aim 30 minutes | passed in 40 minutes | R23 |
