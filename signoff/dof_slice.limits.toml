@@ -25,3 +25,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0                         # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]
+figure = "die_area_um2"                 # outline at RTL freeze: 58% starting utilization, 342.414 x 216.0 um (1.585:1)
+max = 74000

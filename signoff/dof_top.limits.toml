@@ -40,3 +40,7 @@ output_pct = [0, 50]
 [[goal]]
 figure = "bench_mpix_per_s"             # sustained workload, 25 cycles per pixel at 1.42 GHz
 min = 681
+
+[[goal]]
+figure = "die_area_um2"                 # outline at RTL freeze: six slices, 12 um channels, stream strips, 761.184 x 700.380 um
+max = 533200
