@@ -656,6 +656,30 @@ check-cell-drop-fault:
 	  > build/cell_drop_missed.log
 	grep -q '^CELL DROP FAIL VDD: 15.00 mV' build/cell_drop_missed.log
 
+# Drop of the top's grid at each slice, with the slice's load entering its M6
+# straps at every via where the slice's own sign-off run draws it, and the
+# sum with the slice's own drop. The fault case loads each VDD strap at its
+# centre alone, as sign-off does, and must fail on the limit.
+SLICE_DROP = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 scripts/check_slice_drop.py \
+  --top-def $(SIGNOFF_OUT)/dof_top/layout/final.def --top-settings flow/top/settings.tcl \
+  --top-limits signoff/dof_top.limits.toml --slice-limits signoff/dof_slice.limits.toml \
+  --bumps signoff/dof_top_bumps.toml --cell-power $(SIGNOFF_OUT)/dof_top/power/instances.tsv \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer-rc $(PLATFORM_DIR)/setRC.tcl \
+  --slice-lef $(SLICE)/views/dof_slice.lef
+SLICE_IR = $(SIGNOFF_OUT)/dof_slice/ir
+
+.PHONY: slice-drop-top check-slice-drop-fault
+
+slice-drop-top:
+	$(SLICE_DROP) --net VDD --slice-current $(SLICE_IR)/VDD.current.csv --slice-voltage $(SLICE_IR)/VDD.voltage.csv
+	$(SLICE_DROP) --net VSS --slice-current $(SLICE_IR)/VSS.current.csv --slice-voltage $(SLICE_IR)/VSS.voltage.csv
+
+check-slice-drop-fault:
+	mkdir -p build
+	! $(SLICE_DROP) --net VDD --slice-current tests/cases/slice_drop_lumped.csv \
+	  --slice-voltage $(SLICE_IR)/VDD.voltage.csv > build/slice_drop_lumped.log
+	grep -q '^SLICE DROP FAIL VDD: top grid' build/slice_drop_lumped.log
+
 signoff-slice:
 	$(call signoff_level,dof_slice)
 
@@ -673,7 +697,8 @@ SIGNOFF_LEVELS := signoff-slice signoff-top
 SIGNOFF_CHECKS := check-route-slice check-flow-slack check-floorplan \
                   flat-timing clock-report equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top \
                   check-floorplan-fault check-flat-fault check-clock-fault check-equiv-fault \
-                  check-xcheck-fault check-scan-fault cell-drop-top check-cell-drop-fault
+                  check-xcheck-fault check-scan-fault cell-drop-top check-cell-drop-fault \
+                  slice-drop-top check-slice-drop-fault
 
 signoff:
 	@failed=""; \
