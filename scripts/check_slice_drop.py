@@ -253,7 +253,15 @@ def read_slice_pin(path, net, layer):
             boxes.append(tuple(float(word) for word in words[1:5]))
     if size is None or not boxes:
         raise CheckError(f"no SIZE or no {layer} shapes of pin {net} in {path}")
-    return size, boxes
+
+    # Shapes inside another, such as the via landings on a strap, add no metal.
+    boxes = sorted(set(boxes), key=lambda box: (box[2] - box[0]) * (box[3] - box[1]), reverse=True)
+    outer = []
+    for box in boxes:
+        if not any(o[0] <= box[0] and o[1] <= box[1] and o[2] >= box[2] and o[3] >= box[3] for o in outer
+                   if o[1] <= box[1] <= o[3]):
+            outer.append(box)
+    return size, outer
 
 
 def read_slice_currents(path, lower, upper):
