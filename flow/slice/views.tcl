@@ -74,6 +74,40 @@ if {$corner eq "SS"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
+
+  # Each supply pin also carries the M6 landing of every M5 to M6 via of its
+  # net. The top's drop analysis feeds a block's current in at the centre of
+  # each pin shape, so with the straps alone the slice's load entered each
+  # strap at one point. The landings lie inside the straps, so the pins'
+  # outline is unchanged.
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+    set landings 0
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] || [set via [$wire getBlockVia]] eq "NULL"} {
+          continue
+        }
+        if {[[$via getBottomLayer] getName] ne "M5" || [[$via getTopLayer] getName] ne "M6"} {
+          continue
+        }
+        lassign [$wire getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M6"} {
+            odb::dbBox_create $pin [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+            incr landings
+          }
+        }
+      }
+    }
+    if {$landings == 0} {
+      error "views: no M5 to M6 via landings on $net_name"
+    }
+    puts "views: $landings M6 via landings added to pin $net_name"
+  }
+
   # The pins' access windows are opened afterwards (pin_access.py).
   write_abstract_lef $view_dir/dof_slice_abstract.lef
 }
