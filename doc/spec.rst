@@ -654,8 +654,14 @@ M8, M9      --                                        grid fed at points on a bu
 The slice hangs from the top's grid, so their static drops add. The limit of
 2.5% per rail at SS (15.8 mV at 0.63 V) is split into 1.0% (6.3 mV) for the slice
 and 1.5% (9.5 mV) for the top, because the top's grid carries the current of all
-six slices. A slice draws about 80 mW, counting 2.5 mW for each of its 24 SRAMs
-and about 20 mW for its logic (an estimate), which is 127 mA per rail at 0.63 V.
+six slices. A slice was planned at about 80 mW, counting 2.5 mW for each of its
+24 SRAMs and about 20 mW for its logic. Its own sign-off run (record R20) reads
+176.2 mW on the workload, which is 280 mA per rail at 0.63 V (an estimate, since
+the SRAMs have a typical view only).
+
+The slice's abstract gives each supply pin its M6 straps and the M6 landing of
+every M5 to M6 via on them (3,937 a rail), so that the top's drop analysis takes
+each slice's load in where the slice's own grid delivers it.
 
 Scan
 ====

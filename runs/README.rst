@@ -45,6 +45,7 @@ R23  both       CI         passed         --        --          --        0    b
 R24  dof_top    route      +22.5 (tbl.)   --        +7.5 (FF)   none      0    SLVT 35.9%, dropped  d542ad7
 R25  dof_top    sign-off   -22.6 (SS)     --        +7.9 (FF)   --        0    SIGNOFF FAIL         d542ad7
 R26  dof_top    route      -24.0 (tbl.)   --        +8.0 (FF)   none      0    port buffers, 27.1%  see R26
+R27  dof_top    ir drop    --             --        --          --        --   drop 0.41% / 0.49%   c1abfcc
 ===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 
 Records
@@ -764,3 +765,94 @@ scan-flush-top passed against the pending list: flat setup at func SS
 +8.0 ps at FF, shift setup +1,471 ps, the top's ECO netlist proved equal to
 the RTL, and every top scan chain flushed. The top's whole sign-off run and
 CI were not run again on this layout.
+
+R27 Static drop at the slices
+-----------------------------
+
+The top's drop analysis in record R25 took a hardened block's load into one
+node of its own and joined that node to the centre of each shape of the
+block's supply pins. The slice abstract gave each supply pin its 31 M6 straps
+as whole shapes, so each slice's 279.7 mA a rail entered its straps at 93
+points, the centre and the two ends of each strap. In the current file of that
+run, the 31 strap centres of u_slice0 take 172.8 mA and the 62 strap ends
+106.9 mA. The lines at the strap whose centre lies at y = 122.36 um, and the
+block's node in the voltage file, read:
+
+.. code-block:: text
+
+   M6,199.1600,122.3600,M6,203.4630,122.3600,2.624e-03
+   M6,203.4630,122.3600,M6,207.1600,122.3600,3.010e-03
+   M6,199.1600,122.3600,M7,199.1600,122.3600,2.387e-03
+   M7,199.1600,120.6000,M7,199.1600,122.3600,1.732e-03
+   M6,32.2720,16.7600,M6,39.1600,16.7600,1.925e-03
+   u_slice0,VDD,M1,203.4630,122.2410,0.611358
+
+The 18.6 mV at that point divide as the following table shows, from each
+segment's current and the resistances that the analysis used (0.38 ohm a
+square on M6, 0.401 on M7, 8.2 ohm a cut on V6).
+
+========================================================  =======  ========  =======
+Segment                                                   Ohm      Current   Drop
+========================================================  =======  ========  =======
+M6 strap, 4.30 um from the centre to the M7 strap         5.68     2.62 mA   14.9 mV
+M6 to M7 via, 28 cuts                                     0.29     2.39 mA   0.7 mV
+M7 strap, 1.76 um to the M8 crossing                      1.30     1.73 mA   2.2 mV
+M7 to M8 vias, M8 and M9 to the bump at (200.16, 120.16)  --       --        0.8 mV
+========================================================  =======  ========  =======
+
+Inside the slice the same load reaches its M6 straps through 3,937 M5 to M6
+vias a rail, none carrying more than 0.33 mA in the slice's own run. The slice
+views now add the M6 landing of each of these vias (82 by 288 nm, inside its
+strap) to the supply pins of the abstract, so the analysis joins the block's
+node to 4,358 points on VDD and 4,354 on VSS. No drawn metal changed, the pins'
+outline and the obstructions are as before, and the slow timing view written
+in the same session is identical. The views step wrote this abstract from a
+copy of the routed slice, and its supply shapes equal those of a trial
+abstract made by hand from the slice's DEF. The top was not rebuilt with it.
+
+The abstract was tried on copies of the R26 top (signoff run COPY --only ir,
+which also runs the workload and power, about 42 minutes a run, and --only
+macros), with the slice's 176.2 mW given as macro_mw. A first try named the
+slice's run report in the copy in place of macro_mw, gave every slice 0 mW
+and passed, so it does not count. The figures are given in the following
+table.
+
+============================================  ===============  ===============  ===============
+Figure                                        R25 (R19 top)    R26, old         R26, new
+                                                               abstract         abstract
+============================================  ===============  ===============  ===============
+Sign-off drop, VDD                            2.96%, 18.6 mV   2.96%, 18.6 mV   0.41%, 2.55 mV
+Sign-off drop, VSS                            1.66%, 10.4 mV   1.66%, 10.4 mV   0.49%, 3.06 mV
+Where                                         slices           slices           top cells
+Slice node, VDD                               18.6 mV          18.6 mV          0.56 mV
+Own check at the slices, VDD                  2.99 mV, 0.47%   2.99 mV, 0.47%   2.99 mV, 0.47%
+Own check at the slices, VSS                  2.63 mV, 0.42%   2.63 mV, 0.42%   2.63 mV, 0.42%
+Own check with the slice's drop, VDD          4.98 mV, 0.79%   4.98 mV, 0.79%   4.98 mV, 0.79%
+Own check with the slice's drop, VSS          4.65 mV, 0.74%   4.65 mV, 0.74%   4.65 mV, 0.74%
+macros check                                  pass             --               pass
+============================================  ===============  ===============  ===============
+
+The own check (make slice-drop-top) stands in for what sign-off does not
+model. It builds the top's M5 to M9 straps and vias of each rail from the
+layout, puts the slice's M6 straps from the abstract at each instance, feeds
+each slice's load in at every M5 to M6 via with the current that the slice's
+own run gives that via, puts each top cell's power from the sign-off power
+report on its nearest M5 strap, and holds the bump points at the supply. Its
+resistances are the kit's layer values that the flow reads, with the
+extraction values for M8 and M9 (0.336 and 0.356 ohm a square, where sign-off
+takes 0.401). It holds the worst point of every slice strap, crossings
+included, to the top's share of 1.5%, and that figure plus the slice's own
+worst drop to the 2.5% of both levels. The worst point lies on the last 7.5 um
+of a strap past the last M7 strap, at the slices' inner edges. It gives the same
+figures on both layouts and with either abstract, since the grid and the
+slices' loads are the same.
+With each VDD strap loaded at its centre alone (make check-slice-drop-fault)
+it fails at 35.4 mV, 5.62%.
+
+Sign-off's figure at the slices now rests on a block node joined to every
+landing through 1 mohm, which treats the slice's straps as ideal between
+them, so its 0.56 mV there is lower than the own check's 1.7 to 3.0 mV. Both
+lie within the top's share. The own check leaves out the top's M1 to M4, so
+the drop at the top's own cells stays with make cell-drop-top. Not run: a
+rebuild of the top with the new abstract (the grid's M6 to M7 vias and the
+router then see the landings), a whole sign-off run of it, and CI.
