@@ -55,7 +55,7 @@ TOP_RTL      ?= $(ALL_RTL)
 
 SLICE        := build/dof_slice
 TOP          := build/dof_top
-SLICE_FLOW   := flow/slice/settings.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+SLICE_FLOW   := flow/slice/settings.tcl tools/tools.mk $(addprefix tools/hooks/,constraints.tcl routed.tcl views.tcl)
 SLICE_SDC    := constraints/dof_slice_func.sdc
 PERIOD       ?=
 

@@ -77,11 +77,19 @@ repair_timing -recover_power 100 -skip_size_down
 # its buffers behind the first gate, so about fifty ports end up on logic.
 # Each such port gets a buffer beside that logic, and the first hold buffer
 # behind the logic on each of its paths goes, so that the paths keep their
-# delay.
+# delay. Ports on slice pins alone get a buffer too.
 set port_buffer BUFx4f_ASAP7_75t_SL
 
 proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin] + 1000), [$core xMax] - 1000)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + 1000), [$core yMax] - 1000)}]
+  list [um $x] [um $y]
 }
 
 set port_buffers 0
@@ -92,19 +100,37 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set logic {}
+  set buffers 0
+  set driver ""
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && ![is_buffer $inst]} {
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[is_buffer $inst]} {
+      incr buffers
+    } elseif {![[$inst getMaster] isBlock]} {
       lappend logic "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
-  if {[llength $logic] == 0} {
+
+  # An output needs a buffer of its own; a slice pin is no port driver.
+  if {[$bterm getIoType] ne "INPUT"} {
+    if {$driver ne "" && [is_buffer $driver]} {
+      continue
+    }
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -location [port_location $bterm] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
     continue
   }
-  if {[$bterm getIoType] ne "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_net
-    incr port_buffers
+
+  # An input that reaches only slice pins gets a buffer beside the port.
+  if {[llength $logic] == 0} {
+    if {$buffers == 0 && [llength [$net getITerms]] > 0} {
+      insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -location [port_location $bterm] -buffer_name port_buffer -net_name port_net
+      incr port_buffers
+    }
     continue
   }
   set holds {}

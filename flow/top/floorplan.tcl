@@ -25,7 +25,7 @@ read_verilog $::env(TOP_NETLIST)
 link_design $design
 
 read_sdc $::env(TOP_SDC)
-run_hook constraints
+run_hook top_constraints
 
 # ----------------------------------------------------------------------------
 # Die and core

@@ -23,7 +23,7 @@ read_liberty $::env(SLICE_LIB)
 
 read_db $build_dir/3_place.odb
 read_sdc $::env(TOP_SDC)
-run_hook constraints
+run_hook top_constraints
 
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_rc {

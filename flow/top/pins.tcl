@@ -47,7 +47,17 @@ foreach inst $slices {
 }
 
 # ----------------------------------------------------------------------------
-# Stream, clock and top scan ports
+# Clock port
+# ----------------------------------------------------------------------------
+
+# The clock enters in the middle of the south edge, at the foot of the
+# channel between the slice columns, where the trunk to the six slice pins
+# is shortest (clock_trunk.tcl).
+set clock_x [expr {$slice_x(1) - $channel / 2}]
+set_io_pin_constraint -pin_names clk -region "bottom:[span_around $clock_x 2.0 $die_w]"
+
+# ----------------------------------------------------------------------------
+# Stream and top scan ports
 # ----------------------------------------------------------------------------
 
 foreach {edge row patterns} $pin_groups {

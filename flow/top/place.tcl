@@ -25,7 +25,7 @@ read_liberty $::env(SLICE_LIB)
 read_db $build_dir/2_floorplan.odb
 
 read_sdc $::env(TOP_SDC)
-run_hook constraints
+run_hook top_constraints
 
 # Wires of consequence at the top cross the slices on M6 and M7, so the
 # placement estimate takes M6 for every signal wire. The platform's average
@@ -245,7 +245,7 @@ puts $summary [format "%-32s %10.1f ps" "Total negative slack" [total_negative_s
 # B0 slack: the same placement under the B0 period
 set ::PERIOD $b0_period
 read_sdc $::env(TOP_SDC)
-run_hook constraints
+run_hook top_constraints
 estimate_parasitics -global_routing
 puts $summary [format "%-32s %10.1f ps" "Worst setup slack at $b0_period ps" [worst_slack -max]]
 puts $summary [format "%-32s %10.1f ps" "Total negative slack at $b0_period ps" [total_negative_slack -max]]

@@ -92,11 +92,12 @@ set pin_layer_v     M5
 # ----------------------------------------------------------------------------
 
 # Each group of ports keeps to one edge, centred on the central band of a
-# slice row, or ("-") below the west strip. Scan ports of a slice are placed
+# slice row, or ("-") below the west strip. The clock port has a place of
+# its own (pins.tcl). Scan ports of a slice are placed
 # below that slice's own scan pins and leave the group.
 #                   edge    row  ports
 set pin_groups {
-                    left    0    {clk rst_n s_axis_*}
+                    left    0    {rst_n s_axis_*}
                     right   1    {m_axis_*}
                     bottom  -    {scan_*}
 }

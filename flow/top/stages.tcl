@@ -66,7 +66,7 @@ foreach slice_corner {SS FF} {
 # otherwise). The final report adds the A0 period, which sign-off times.
 set a0_period          704
 set setup_margin       20
-set hold_margin        0
+set hold_margin        3
 
 # Scan shift runs at 200 MHz. Its constraints time the scan ports, which the
 # functional constraints leave out, and their hold is repaired on its own.
@@ -84,7 +84,7 @@ set route_iterations   64
 set slew_margin        20
 # Margins (ps) of the timing ECO on the routed top
 set eco_setup_margin   5
-set eco_hold_margin    2
+set eco_hold_margin    3
 set fill_masters       {}
 foreach flavor {R L SL} {
   lappend fill_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
@@ -104,7 +104,7 @@ proc read_constraints {} {
   set_wire_rc -signal -layer M6
   set_wire_rc -clock -layer $::clock_rc_layer
   set_dont_use $::dont_use
-  run_hook constraints
+  run_hook top_constraints
 }
 
 proc read_layout_lefs {} {
