@@ -39,7 +39,7 @@ and its views are made from them in the same way as A0's.
 Clock
 =====
 
-The engine has one clock, clk, on the west edge. It runs at 1.42 GHz for A0,
+The engine has one clock, clk, in the middle of the south edge. It runs at 1.42 GHz for A0,
 1.48 GHz for B0 and 200 MHz in scan shift. The engine generates and divides no
 clock, and it has no other clock input. Its tree balances the six slices and the
 top's registers internally. The insertion delay from the clk pin to the
@@ -62,7 +62,7 @@ The chip's logic may use 40% of the period ahead of the engine's inputs and 50%
 after its outputs, in both modes. Both budgets count from the mean clock arrival
 at the engine's port registers, so the chip's constraints must use the same
 reference. The figures for each stepping are given in the specification,
-section 7.1. s_axis_tready and m_axis_tvalid come straight from registers, and
+section Timing plan, Port budgets. s_axis_tready and m_axis_tvalid come straight from registers, and
 no ready signal depends on a valid within the cycle.
 
 Pins and layers
@@ -73,11 +73,11 @@ The ports lie on the edges of the following table.
 =======  ======================================================================
 Edge     Ports
 =======  ======================================================================
-West     clk, rst_n, s_axis_tvalid, s_axis_tready, s_axis_tdata, s_axis_tuser,
+West     rst_n, s_axis_tvalid, s_axis_tready, s_axis_tdata, s_axis_tuser,
          s_axis_tid, s_axis_tlast
 East     m_axis_tvalid, m_axis_tready, m_axis_tdata, m_axis_tid, m_axis_tuser,
          m_axis_tlast
-South    scan_en, scan_mode, scan_in[27:0], scan_out[27:0]
+South    clk, scan_en, scan_mode, scan_in[27:0], scan_out[27:0]
 =======  ======================================================================
 
 The slices route on M1 to M6 and the top on M1 to M7. Over the engine the chip

@@ -19,7 +19,7 @@ the rising edge of clk. Inputs are sampled and outputs change only on that edge.
 ================  =====  =====  ======  ==========================================
 Port              Dir    Width  Edge    Function
 ================  =====  =====  ======  ==========================================
-clk               in     1      west    core clock
+clk               in     1      south   core clock
 rst_n             in     1      west    reset, active low, asynchronous to clk
 s_axis_tvalid     in     1      west    input beat valid
 s_axis_tready     out    1      west    input beat accepted

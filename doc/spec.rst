@@ -384,9 +384,44 @@ SRAM lead, least to most     57.5 to 62.5 ps  112.1 to 116.7 ps
 The larger offset at SS leaves less hold on the macro read paths there, which
 the hold repair covers.
 
-The top's tree reaches the six slice clk pins at equal delay through a balanced
-trunk, and balances the top's registers against the slices' internal insertion
-delay. Flat timing across both levels confirms the balance.
+The top's clock enters at the clk pin in the middle of the south edge, at the
+foot of the channel between the slice columns. From there a trunk of SLVT
+buffers (BUFx16f) runs up that channel to the middle row channel, and from
+there down to the south strip and up to the upper row channel, and along
+each of these to the six slice clk pins, which lie on the slices' south edges.
+Every slice pin sits behind seven buffers about 115 um apart, the longest
+way that keeps the slew at the end of each wire under its limit. The pin on
+the middle row, which has no spine wire to cover, gets its two spine buffers
+beside the centre, and delay buffers in front of the earlier pins take up the
+difference that the wires leave. The trunk's nets are routed at double width
+and spacing. No cell of the trunk is changed after it is built, so the B0 ECO
+keeps it as it is.
+
+The top's registers hang on taps of the trunk. They are grouped by the
+100 um square they stand in (small groups join the nearest large one), and
+each group gets a chain of buffers from the nearest slice pin driver, through
+the strips and channels only, to its centre. Registers and clock gates of a
+group get separate taps. The tree builder then builds the clusters below
+each register tap and below each clock gate, and each tap, and each gate, is
+delayed until its registers reach the mean arrival at the slice pins plus the
+slices' own mean register arrival behind their pins (325 ps at SS, 203 ps at
+FF, from the slice's views), so that paths across a slice edge see the skew
+of a flat tree.
+
+The trunk's insertion budget follows from the input ports. Their budget
+(input_pct 0 to 40) counts from a top register at the mean arrival, with no
+pessimism removed between that register's branch and the capturing
+register's. The 5% derates therefore cost an input path about 0.10 ps of
+setup at SS for each picosecond of register latency, and about as much hold
+at FF, which the hold delay repays at about 1.9 times its FF delay at SS.
+The trunk is part of that latency at a share of about 0.67 at FF, so each
+picosecond of trunk costs an input path about 0.23 ps of setup at SS. With
+the stock tree (409 ps to the slice pins at SS) the input paths missed by
+22 ps at A0 (record R24), and B0 leaves them a further 17 ps less (29 ps of
+period less 12 ps of input budget). The trunk must therefore be at least
+39 / 0.23 = 170 ps shorter, which gives an aim of about 240 to 250 ps at SS
+to the farthest slice pin. The clock report of the tree step and of the
+routed top gives the figures at SS and FF (see Runs).
 
 Clock gating uses one wrapper, dof_clock_gate, an integrated clock gate whose test
 enable is scan_en. It gates the table sets, the FIFOs and each pipeline stage
@@ -457,9 +492,16 @@ Margins for B0
 B0 may not change the RTL, so the RTL is pipelined until the slice's placed slack
 at the B0 period is within 5% of that period (34 ps). The A0 flow signs off at
 704 ps but repairs to a setup margin of 30 ps, which leaves its paths at 674 ps,
-about the B0 period. It keeps SLVT cells under about 20% of each level. The B0
-ECO then closes only the paths that this margin did not cover, within its limits
-of 5% of a level's instances touched, no flop added and at most 32% SLVT.
+about the B0 period. The B0 ECO then closes only the paths that this margin did
+not cover, within its limits of 5% of a level's instances touched, no flop
+added and at most 32% SLVT.
+
+The A0 share of SLVT cells at each level follows from those limits. The ECO's
+strongest move is a swap to SLVT, which keeps the footprint and the wires, and
+at most 5% of the instances may be touched, new buffers included. A round
+that spends its whole touch budget on swaps and SLVT buffers raises the share
+by at most 5 points, so A0 must stay under 27%. A0 aims at 20% at most, which
+leaves room for a second round and for cells that the ECO removes.
 
 Flat timing
 -----------

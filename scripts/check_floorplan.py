@@ -342,7 +342,7 @@ def main(argv):
             gaps.append(um(block, upper.getBBox().yMin() - lower.getBBox().yMax()))
         report.check(bool(gaps) and all(0 < gap <= TOP_CHANNEL_MAX for gap in gaps), "channels at most 12 um",
                      str([round(gap, 2) for gap in gaps]))
-        check_pins(report, block, [(r"^s_axis_", "west"), (r"^(clk|rst_n)$", "west"), (r"^m_axis_", "east"),
+        check_pins(report, block, [(r"^s_axis_", "west"), (r"^rst_n$", "west"), (r"^clk$", "south"), (r"^m_axis_", "east"),
                                    (r"^scan_", "south")])
         check_layers(report, block, TOP_TOP_LAYER)
     else:

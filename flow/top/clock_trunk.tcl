@@ -104,23 +104,19 @@ set tap_buffer   BUFx12f_ASAP7_75t_L
 set root [add_node $spine_x [lindex $row_band 0] "" $trunk_buffer]
 set centre [add_path $root [list [list $spine_x $centre_y]] $trunk_buffer]
 
-# Rows above and below the centre get their buffers along the spine. The row
-# level with the centre gets as many buffers beside the centre, so that every
-# slice pin has the same depth, and the trim below takes up the wire delay
-# that it lacks.
-set spine_depth 0
+# Rows above and below the centre get their buffers along the spine. The
+# row level with the centre runs the same length of wire up the spine and
+# back, so that every slice pin has the same buffers and wires.
+set spine_length 0.0
 foreach band_y $row_band {
-  set depth [expr {int(ceil(abs($band_y - $centre_y) / $trunk_step - 1e-6))}]
-  set spine_depth [expr {max($spine_depth, $depth)}]
+  set spine_length [expr {max($spine_length, abs($band_y - $centre_y))}]
 }
 
 set pin_drivers {}
 foreach band_y $row_band row_y $rows {
   if {abs($band_y - $centre_y) < 1.0} {
-    set row_node $centre
-    for {set step 0} {$step < $spine_depth} {incr step} {
-      set row_node [add_node $spine_x $centre_y $row_node $trunk_buffer]
-    }
+    set turn_y [expr {$centre_y + $spine_length / 2}]
+    set row_node [add_path $centre [list [list $spine_x $turn_y] [list $spine_x $centre_y]] $trunk_buffer]
   } else {
     set row_node [add_path $centre [list [list $spine_x $band_y]] $trunk_buffer]
   }

@@ -203,9 +203,10 @@ for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
 }
 
-# Later repairs leave the trunk, the taps and their delay buffers alone.
+# Later repairs, and the B0 ECO, leave the trunk, the taps and their delay
+# buffers alone.
 foreach inst [$block getInsts] {
-  if {[regexp {^clk(trunk|pin)_} [$inst getName]]} {
+  if {[regexp {^clk(trunk|pin|delay)_} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }

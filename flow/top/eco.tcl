@@ -223,6 +223,7 @@ detailed_route -output_drc $report_dir/5_2_eco_drc.rpt \
   -top_routing_layer $route_top_layer \
   -verbose 1
 run_hook routed
+reroute_marked_nets $report_dir/5_2_eco_marked.rpt
 
 # ----------------------------------------------------------------------------
 # Checks

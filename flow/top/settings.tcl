@@ -145,9 +145,9 @@ set bump_pitch      40.0
 set bump_size       16.0
 set bump_point_step 4.0
 
-# Each slice's total power at SS, an estimate until the slice's own run
-# measures it: 24 SRAMs at 2.5 mW and the logic of two pipelines
-set slice_power_mw  120.0
+# Each slice's total power on the sign-off workload, as the slice's own
+# sign-off run measured it (record R20)
+set slice_power_mw  176.0
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -15,6 +15,10 @@ set slice      [[ord::get_db] findMaster $slice_master]
 set slice_w    [ord::dbu_to_microns [$slice getWidth]]
 set slice_h    [ord::dbu_to_microns [$slice getHeight]]
 
+proc snap_down {value step} {
+  return [format %.3f [expr {floor($value / $step + 1e-6) * $step}]]
+}
+
 proc snap_up {value step} {
   return [format %.3f [expr {ceil($value / $step - 1e-6) * $step}]]
 }
@@ -22,12 +26,12 @@ proc snap_up {value step} {
 set column_x [snap_up [expr {$core_llx + $west_strip}] $macro_step]
 for {set column 0} {$column < $slice_columns} {incr column} {
   set slice_x($column) $column_x
-  set column_x [snap_up [expr {$column_x + $slice_w + $channel}] $macro_step]
+  set column_x [snap_down [expr {$column_x + $slice_w + $channel}] $macro_step]
 }
 set row_y [snap_up [expr {$core_lly + $south_strip}] $macro_step]
 for {set row 0} {$row < $slice_rows} {incr row} {
   set slice_y($row) $row_y
-  set row_y [snap_up [expr {$row_y + $slice_h + $channel}] $macro_step]
+  set row_y [snap_down [expr {$row_y + $slice_h + $channel}] $macro_step]
 }
 
 # ----------------------------------------------------------------------------

@@ -147,6 +147,49 @@ proc save_stage {name {with_def 0}} {
 }
 
 # ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+
+# A few markers can stay where a wire meets a slice's edge beside its pin.
+# The nets that the router's check names lose their wires and are routed
+# again once, from new guides.
+proc marked_nets {report} {
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} {
+    error "route: the router wrote no check report"
+  }
+  set source [open $report]
+  set nets [lsort -unique [regexp -all -inline -line {net:\S+} [read $source]]]
+  close $source
+  lmap net $nets {string range $net 4 end}
+}
+
+proc reroute_marked_nets {report} {
+  set block [ord::get_db_block]
+  set marked [marked_nets $report]
+  if {[llength $marked] == 0} {
+    return
+  }
+  puts "route: [llength $marked] nets with markers routed again: $marked"
+  global_route -start_incremental
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route: the check names no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::route_iterations \
+    -bottom_routing_layer $::min_layer \
+    -top_routing_layer $::max_layer \
+    -verbose 1
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
 

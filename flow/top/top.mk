@@ -91,7 +91,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).sha
 	$$(TOP_LATE_ENV) $$(PNR_RUN) flow/top/$(2).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef
 
-$(eval $(call top_step,4_1_tree,cts,$(TOP)/3_place.odb))
+$(eval $(call top_step,4_1_tree,cts,$(TOP)/3_place.odb flow/top/clock_trunk.tcl))
 $(eval $(call top_step,4_2_repair,cts_repair,$(TOP)/4_1_tree.odb))
 $(eval $(call top_step,4_cts,shift_hold,$(TOP)/4_2_repair.odb))
 
