@@ -690,3 +690,9 @@ signoff:
 	  exit 1; \
 	fi; \
 	echo "signoff: every level SIGNOFF PASS and every own check passed"
+
+# ============================================================================
+# B0 timing ECO
+# ============================================================================
+
+include eco/eco.mk

@@ -1,0 +1,99 @@
+# ============================================================================
+# eco.mk
+# B0 timing ECO of the slice
+# ============================================================================
+
+.PHONY: b0-gap-slice b0-calibrate-slice
+
+B0_PERIOD      := 675
+B0_GAP         := build/b0-gap
+A0_SIGNOFF     ?= $(SIGNOFF_OUT)/dof_slice
+A0_PARASITICS  := $(A0_SIGNOFF)/parasitics
+B0_TIMING      := scripts/b0_timing.tcl
+B0_TIMER        = openroad -threads $(B0_THREADS) -no_splash -exit
+B0_THREADS     ?= 4
+B0_TIMEOUT     ?= 1800
+B0_SESSIONS    := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+
+# R20's setup slack at func SS, which the timing here must repeat at 704 ps
+A0_SETUP_SS    := 23.9
+
+# ----------------------------------------------------------------------------
+# Run-time copies of the register libraries
+# ----------------------------------------------------------------------------
+
+# The falling clock arc of the kit's clock gates carries a condition on ENA
+# and SE, under which the timer passes no edge once shift mode holds SE at 1,
+# and the registers behind them fall out of timing and of the mean arrival
+# that the port budgets count from. Sign-off times them, so these copies drop
+# that condition, as its own copies do.
+B0_LIBS     := build/b0-libs
+B0_GATE_ARC := /timing_type : combinational_fall;/{n;s/^ *when : "(ENA) + (!ENA \* SE)";$$//}
+b0_libs      = $(foreach lib,$(LIB_FILES_$(1)),$(if $(findstring _SEQ_,$(lib)),$(B0_LIBS)/$(notdir $(lib)),$(lib)))
+
+$(B0_LIBS)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '$(B0_GATE_ARC)' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 10
+
+# ----------------------------------------------------------------------------
+# Timing sessions
+# ----------------------------------------------------------------------------
+
+# One session for each mode and corner, on a netlist and the SPEF of that
+# corner. OpenROAD's timer runs them, because the layout tool's picks another
+# register as the reference of the port budgets and read shift SS setup
+# 20.5 ps below sign-off, where OpenROAD's equals it. $(1) output folder, $(2) netlist, $(3) SPEF folder, $(4) mode,
+# $(5) corner, $(6) period of func mode
+define b0_session
+$(1)/$(4)_$(5)/summary.rpt: $(2) $(3)/$(5).spef $(B0_TIMING) constraints/dof_slice_$(4).sdc $$(call b0_libs,$(5))
+	@mkdir -p $$(@D)
+	@echo "b0 timing: $(4) $(5) at $(6) ps on $(2) into $(1)"
+	@MODE=$(4) CORNER=$(5) PERIOD=$(6) NETLIST=$(2) SPEF=$(3)/$(5).spef \
+	SDC=constraints/dof_slice_$(4).sdc LIB_FILES="$$(call b0_libs,$(5))" MACRO_LIB=$$(MACRO_LIB) \
+	OUT_DIR=$$(@D) timeout $$(B0_TIMEOUT) $$(B0_TIMER) $$(B0_TIMING) \
+	  > $$(@D)/session.log 2>&1 || { tail -n 20 $$(@D)/session.log; exit 1; }
+endef
+
+# $(1) output folder, $(2) netlist, $(3) SPEF folder
+define b0_sessions
+$(foreach session,$(B0_SESSIONS),$(eval $(call b0_session,$(1),$(2),$(3),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(B0_PERIOD))))
+endef
+
+# ----------------------------------------------------------------------------
+# Gap of the A0 slice at 675 ps
+# ----------------------------------------------------------------------------
+
+$(eval $(call b0_sessions,$(B0_GAP),$(SLICE)/6_final.v,$(A0_PARASITICS)))
+$(eval $(call b0_session,$(B0_GAP)/at_704,$(SLICE)/6_final.v,$(A0_PARASITICS),func,SS,704))
+
+b0-calibrate-slice: $(B0_GAP)/at_704/func_SS/summary.rpt
+	python3 scripts/b0_gap.py calibrate $< $(A0_SETUP_SS)
+
+b0-gap-slice: b0-calibrate-slice $(foreach session,$(B0_SESSIONS),$(B0_GAP)/$(session)/summary.rpt)
+	python3 scripts/b0_gap.py report $(B0_GAP) $(SLICE)/6_final.def $(B0_GAP)/gap.rpt
+
+# ----------------------------------------------------------------------------
+# Round on A0's routed database
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-round-slice b0-timing-slice
+
+B0_SLICE    := build/dof_slice_b0
+B0_ROUND    := $(B0_SLICE)/round1
+B0_START_DB ?= $(SLICE)/6_final.odb
+B0_FLOW     := eco/round.tcl eco/settings.tcl flow/slice/settings.tcl tools/eco/constraints.tcl
+
+$(B0_ROUND)/round.odb: THREADS := $(B0_THREADS)
+
+$(B0_ROUND)/round.odb: $(B0_START_DB) $(A0_PARASITICS)/SS.spef $(A0_PARASITICS)/FF.spef $(B0_FLOW) \
+                       $(SLICE_SDC) $(call b0_libs,SS) $(call b0_libs,FF)
+	@mkdir -p $(@D)
+	ROUND_DIR=$(@D) START_DB=$< SPEF_DIR=$(A0_PARASITICS) ECO_HOOKS=$(CURDIR)/tools/eco \
+	LIB_FILES_SS="$(call b0_libs,SS)" LIB_FILES_FF="$(call b0_libs,FF)" \
+	  $(PNR_RUN) eco/round.tcl 2>&1 | tee $(@D)/round.log
+
+$(addprefix $(B0_ROUND)/round.,v def spef sdc): $(B0_ROUND)/round.odb
+	@test -f $@
+
+b0-round-slice: $(B0_ROUND)/round.odb
