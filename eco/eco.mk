@@ -77,7 +77,7 @@ b0-gap-slice: b0-calibrate-slice $(foreach session,$(B0_SESSIONS),$(B0_GAP)/$(se
 # Round on A0's routed database
 # ----------------------------------------------------------------------------
 
-.PHONY: b0-round-slice b0-timing-slice
+.PHONY: b0-round-slice b0-timing-slice b0-signoff-slice
 
 B0_SLICE    := build/dof_slice_b0
 B0_ROUND    := $(B0_SLICE)/round1
@@ -97,3 +97,59 @@ $(addprefix $(B0_ROUND)/round.,v def spef sdc): $(B0_ROUND)/round.odb
 	@test -f $@
 
 b0-round-slice: $(B0_ROUND)/round.odb
+
+# The round's GDS, streamed from its DEF as the slice's own is
+$(B0_ROUND)/round.gds: $(B0_ROUND)/round.def flow/slice/gds.py
+	$(PYTHON_EXE) flow/slice/gds.py $< $@ dof_slice 2>&1 | tee $(B0_ROUND)/gds.log
+
+# ----------------------------------------------------------------------------
+# Timing of the round
+# ----------------------------------------------------------------------------
+
+# On the parasitics that sign-off extracted from the round's layout, which
+# its run of the B0 configuration leaves in its output folder
+B0_SIGNOFF := $(SIGNOFF_OUT)/b0-slice
+B0_TIMED   := build/b0-timing
+
+$(eval $(call b0_sessions,$(B0_TIMED),$(B0_ROUND)/round.v,$(B0_SIGNOFF)/parasitics))
+
+b0-timing-slice: $(foreach session,$(B0_SESSIONS),$(B0_TIMED)/$(session)/summary.rpt)
+	python3 scripts/b0_gap.py report $(B0_TIMED) $(SLICE)/6_final.def $(B0_TIMED)/timing.rpt
+
+b0-signoff-slice: $(B0_ROUND)/round.def $(B0_ROUND)/round.gds
+	signoff run signoff/dof_slice_b0.toml --only slack,electrical,clocks,frozen --out $(B0_SIGNOFF)
+
+# ----------------------------------------------------------------------------
+# Limits of the round
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-check-slice check-b0-fault
+
+B0_CHECK  := python3 scripts/b0_check.py
+B0_CHECKS := touch clock slvt supply
+
+b0-check-slice: $(SLICE)/6_final.def $(B0_ROUND)/round.def
+	@status=0; \
+	for check in $(B0_CHECKS); do \
+	  $(B0_CHECK) $$check $(SLICE)/6_final.def $(B0_ROUND)/round.def || status=1; \
+	done; \
+	exit $$status
+
+# A small layout and a round on it that keeps every limit pass each check,
+# and each damaged copy of the round must fail its own check with its reason.
+# $(1) check, $(2) damaged case, $(3) reason printed
+define b0_fault
+	! $(B0_CHECK) $(1) tests/cases/b0_a0.def tests/cases/$(2) > build/b0-fault/$(2).log
+	grep -q '^B0 CHECK FAIL $(1): $(3)' build/b0-fault/$(2).log
+endef
+
+check-b0-fault:
+	@mkdir -p build/b0-fault
+	for check in $(B0_CHECKS); do \
+	  $(B0_CHECK) $$check tests/cases/b0_a0.def tests/cases/b0_round.def; \
+	done
+	$(call b0_fault,touch,b0_touched.def,3 of 40 instances touched)
+	$(call b0_fault,clock,b0_flop_added.def,1 flops added)
+	$(call b0_fault,clock,b0_sink_moved.def,sinks or drivers of clock net clk_1 changed)
+	$(call b0_fault,slvt,b0_slvt.def,SLVT 32.5%)
+	$(call b0_fault,supply,b0_supply.def,supply wiring differs)

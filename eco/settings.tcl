@@ -11,10 +11,12 @@ source [file join [file dirname [info script]] .. flow slice settings.tcl]
 
 set round_corners      {SS FF}
 
-# The round keeps the margins of A0's own timing ECO. A0 meets 675 ps by
-# sign-off's tables with 15.2 ps of setup slack, so a round at these margins
-# changes a cell only where a later edit has cost slack.
-set round_setup_margin $eco_setup_margin
+# A0 signed off with 23.9 ps of setup slack at SS, and the round aims at
+# that margin again at 675 ps. Only the input-port paths lie below it (15.2 ps
+# by sign-off's tables), since 30% of a shorter period stays inside, and
+# their slack is set mostly by the clock arrival at the input registers,
+# which the round leaves as it is. Hold keeps the margin of A0's own ECO.
+set round_setup_margin 24
 set round_hold_margin  $eco_hold_margin
 set round_hold_buffers 1
 set round_moves        {size vt_swap buffer}
@@ -34,11 +36,14 @@ proc run_hook {name} {
   }
 }
 
+# A net's pins with their places and cells. The thresholds of a cell share
+# one layout, so a swap of threshold alone keeps the wires.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
+    set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/$master"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]

@@ -67,7 +67,7 @@ def report(folder, def_path, out_path):
     groups = defaultdict(lambda: [0, 0.0])
     try:
         instances = a0_instances(def_path)
-        lines.append("B0 gap of the A0 slice at 675 ps, sign-off parasitics and constraints")
+        lines.append(f"B0 timing of the slice at 675 ps in {folder}, sign-off parasitics and constraints")
         lines.append("")
         lines.append(f"{'Mode':6} {'Corner':6} {'Setup WNS':>10} {'TNS':>10} {'Failing':>8}"
                      f" {'Hold WNS':>10} {'TNS':>10} {'Failing':>8}")
