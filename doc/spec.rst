@@ -732,3 +732,67 @@ about 30,000 cells (4,000 um2, an estimate). At 58% and 1.6:1 that gives about
 fits it lying east-west. The same arrangement of one pipeline fits with the long
 side north-south, about 150 x 240 um, with a central band of about 70 um. The
 rate goal of the sustained workload applies at 2 only.
+
+B0 timing ECO
+=============
+
+B0 runs the core clock at 675 ps (1.48 GHz) on A0's routed slice. It is made
+by timing ECO rounds on A0's routed database alone, and the RTL, the netlist
+function, the floorplan, macro placement, pins, power grid and clock tree stay
+as A0 has them. A round may resize a cell, change its threshold, or add or
+move a buffer. The functional constraints are read with PERIOD at 675, which
+scales the port budgets of Port budgets. Scan shift stays at 200 MHz.
+
+Round
+-----
+
+A round reads A0's routed database and the parasitics that A0's sign-off
+extracted for each corner, and it times by the tables with 5% OCV, as sign-off
+does. It takes the fill out, repairs setup at SS and hold at SS and FF, and
+places new and resized cells around all others, which keep their places. Every
+net whose pins changed, moved or are new loses its wires and is routed again.
+A change of threshold alone keeps the wires, since the three thresholds of a
+cell share one layout. The fill is then laid again and the round writes its
+database, DEF, netlist and SPEF. The aims of the repair are given in the
+following table.
+
+=============================  ==========  ======================================
+Aim                            Value       Reason
+=============================  ==========  ======================================
+Setup slack, func SS           24 ps       A0's setup slack at sign-off
+Hold slack, func SS and FF     2 ps        the margin of A0's own timing ECO
+Moves                          size, Vt,   no pin swap, gate copy, logic
+                               buffer      rebuild or buffer removal
+=============================  ==========  ======================================
+
+Limits
+------
+
+Each round is held to the limits of the following table against A0's routed
+layout, by the project's own check (make b0-check-slice).
+
+===========================  =================================================
+Limit                        Rule
+===========================  =================================================
+Instances touched            at most 5% of A0's instances, rounded down
+Flops                        none added
+Clock tree                   the same clock nets, with the same drivers and
+                             sinks, and every cell on them that is no
+                             register or SRAM keeps its master and place
+SLVT share                   at most 32% of the standard cells
+Supply wiring                the SPECIALNETS of the DEF unchanged
+===========================  =================================================
+
+A0's instances are the standard cells and SRAMs of A0's routed DEF, fill and
+tap cells aside (59,182 at A0). An instance counts as touched when it is
+added, removed, or changed in master (size or threshold), place, orientation
+or placement status, so that a buffer added counts once and a resized cell
+that also moved counts once. Fill and tap cells are never counted. A flop is
+any cell whose master begins with SDF, DFF, DHL, DLL, ICG or ASYNC. The SLVT
+share counts the standard cells of the round's DEF, fill and taps aside, whose
+masters end in _ASAP7_75t_SL.
+
+Each round's netlist is proved equal to A0's netlist and to the RTL (make
+b0-equiv-a0, b0-equiv-rtl), and the round is signed off by its own
+configuration, which holds the same limits, times func at 675 ps and compares
+the layout with A0's routed DEF under [frozen].

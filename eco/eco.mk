@@ -46,7 +46,8 @@ $(B0_LIBS)/%.lib: $(LIB_DIR)/%.lib
 # 20.5 ps below sign-off, where OpenROAD's equals it. $(1) output folder, $(2) netlist, $(3) SPEF folder, $(4) mode,
 # $(5) corner, $(6) period of func mode
 define b0_session
-$(1)/$(4)_$(5)/summary.rpt: $(2) $(3)/$(5).spef $(B0_TIMING) constraints/dof_slice_$(4).sdc $$(call b0_libs,$(5))
+$(1)/$(4)_$(5)/summary.rpt: $(2) $(3)/$(5).spef $(B0_TIMING) eco/settings.tcl constraints/dof_slice_$(4).sdc \
+                            $$(call b0_libs,$(5))
 	@mkdir -p $$(@D)
 	@echo "b0 timing: $(4) $(5) at $(6) ps on $(2) into $(1)"
 	@MODE=$(4) CORNER=$(5) PERIOD=$(6) NETLIST=$(2) SPEF=$(3)/$(5).spef \
@@ -153,3 +154,32 @@ check-b0-fault:
 	$(call b0_fault,clock,b0_sink_moved.def,sinks or drivers of clock net clk_1 changed)
 	$(call b0_fault,slvt,b0_slvt.def,SLVT 32.5%)
 	$(call b0_fault,supply,b0_supply.def,supply wiring differs)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the round
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-equiv-rtl b0-equiv-a0
+
+B0_EQUIV_RTL := build/b0-equiv-rtl
+B0_EQUIV_A0  := build/b0-equiv-a0
+
+# The round's netlist, and A0's, without their scan outputs
+$(B0_EQUIV_RTL)/in/netlist.v $(B0_EQUIV_A0)/in/netlist.v: $(B0_ROUND)/round.v scripts/drop_ports.py
+	mkdir -p $(@D)
+	python3 scripts/drop_ports.py $< $@ --port scan_out
+
+$(B0_EQUIV_RTL)/in/ref.v: $(SLICE_RTL) tools/equiv.mk
+	$(call equiv_reference,$(B0_EQUIV_RTL),dof_slice,$(SLICE_RTL),,$(LIB_FILES_SS) $(MACRO_LIB))
+
+# A0's netlist stands as the reference, with the black-box list of the RTL's.
+$(B0_EQUIV_A0)/in/ref.v: $(SLICE)/6_final.v $(B0_EQUIV_RTL)/in/ref.v scripts/drop_ports.py
+	mkdir -p $(@D)
+	python3 scripts/drop_ports.py $< $@ --port scan_out
+	cp $(B0_EQUIV_RTL)/in/ref.v.boxes $@.boxes
+
+b0-equiv-rtl: $(B0_EQUIV_RTL)/in/ref.v $(B0_EQUIV_RTL)/in/netlist.v tools/equiv_job.yaml
+	$(call equiv_run,$(B0_EQUIV_RTL),dof_slice,$(LIB_FILES_SS) $(MACRO_LIB),$(SLICE)/1_synth.stages,0)
+
+b0-equiv-a0: $(B0_EQUIV_A0)/in/ref.v $(B0_EQUIV_A0)/in/netlist.v tools/equiv_job.yaml
+	$(call equiv_run,$(B0_EQUIV_A0),dof_slice,$(LIB_FILES_SS) $(MACRO_LIB),$(SLICE)/1_synth.stages,0)

@@ -65,6 +65,7 @@ def report(folder, def_path, out_path):
     lines = []
     cells = defaultdict(set)
     groups = defaultdict(lambda: [0, 0.0])
+    aims = {}
     try:
         instances = a0_instances(def_path)
         lines.append(f"B0 timing of the slice at 675 ps in {folder}, sign-off parasitics and constraints")
@@ -79,6 +80,7 @@ def report(folder, def_path, out_path):
                 row += [figure(text, f"Worst {side} slack, {mode} {corner}"),
                         figure(text, f"Total negative {side} slack, {mode} {corner}"),
                         int(figure(text, f"Failing {side} endpoints, {mode} {corner}"))]
+                aims[side] = re.search(rf"^Endpoints under the {side} aim, (\d+) ps", text, re.M).group(1)
                 for end in read_rows(f"{session}/{side}_endpoints.tsv"):
                     key = (side, end["start_kind"], end["end_kind"], end["unit"])
                     group = groups[key]
@@ -89,12 +91,13 @@ def report(folder, def_path, out_path):
                     cells[side].add(cell["instance"])
             lines.append(f"{row[0]:6} {row[1]:6} {row[2]:10.1f} {row[3]:10.1f} {row[4]:8d}"
                          f" {row[5]:10.1f} {row[6]:10.1f} {row[7]:8d}")
-    except (OSError, ValueError, KeyError) as error:
+    except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"B0 GAP FAIL: {error}")
         return 1
 
     lines.append("")
-    lines.append("Failing endpoints by kind, over all sessions (an endpoint counts once a session)")
+    lines.append(f"Endpoints under the round's aims (setup {aims['setup']} ps, hold {aims['hold']} ps) by kind,")
+    lines.append("over all sessions, an endpoint once a session")
     lines.append("")
     lines.append(f"{'Side':6} {'From':9} {'To':9} {'Unit of the endpoint':44} {'Endpoints':>9} {'Worst':>8}")
     for key in sorted(groups, key=lambda key: (key[0], groups[key][1])):
@@ -107,9 +110,9 @@ def report(folder, def_path, out_path):
     lines.append("")
     lines.append(f"{'A0 instances (cells and macros, fill and taps aside)':56} {instances:8d}")
     lines.append(f"{'Touch limit, 5% of them':56} {limit:8d}")
-    lines.append(f"{'Cells on failing setup paths':56} {len(cells['setup']):8d}")
-    lines.append(f"{'Cells on failing hold paths':56} {len(cells['hold']):8d}")
-    lines.append(f"{'Cells on any failing path':56} {len(touched):8d}")
+    lines.append(f"{'Cells on setup paths under the aim':56} {len(cells['setup']):8d}")
+    lines.append(f"{'Cells on hold paths under the aim':56} {len(cells['hold']):8d}")
+    lines.append(f"{'Cells on any of these paths':56} {len(touched):8d}")
     text = "\n".join(lines) + "\n"
     with open(out_path, "w") as out:
         out.write(text)

@@ -150,21 +150,31 @@ puts $summary [format "%-40s %s" "Parasitics" $::env(SPEF)]
 puts $summary [format "%-40s %s" "Constraints" $::env(SDC)]
 puts $summary [format "%-40s %10.1f ps" "Clock period" [get_property [get_clocks clk] period]]
 
+# Endpoints under the round's aims are listed with their paths' cells, the
+# failing ones among them.
+source [file join [file dirname [info script]] .. eco settings.tcl]
+set aims [dict create setup $round_setup_margin hold $round_hold_margin]
+
 foreach side {setup hold} {
   set delay [expr {$side eq "setup" ? "max" : "min"}]
+  set aim [dict get $aims $side]
   set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 \
-              -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+              -endpoint_path_count 1 -slack_max $aim -sort_by_slack]
 
   set listing [open $out_dir/${side}_endpoints.tsv w]
   puts $listing "slack_ps\tstart_kind\tend_kind\tunit\tstartpoint\tendpoint\tcells"
   set on_paths [dict create]
   set failing 0
+  set listed 0
   foreach end $ends {
     set slack [get_property $end slack]
-    if {$slack >= 0} {
+    if {$slack >= $aim} {
       continue
     }
-    incr failing
+    incr listed
+    if {$slack < 0} {
+      incr failing
+    }
     set start_pin [get_property $end startpoint]
     set end_pin   [get_property $end endpoint]
     set end_name  [get_full_name $end_pin]
@@ -190,7 +200,7 @@ foreach side {setup hold} {
   close $listing
 
   set cell_listing [open $out_dir/${side}_cells.tsv w]
-  puts $cell_listing "instance\tmaster\tfailing_paths"
+  puts $cell_listing "instance\tmaster\tpaths"
   dict for {instance count} $on_paths {
     puts $cell_listing "$instance\t[get_property [get_cells $instance] ref_name]\t$count"
   }
@@ -201,7 +211,8 @@ foreach side {setup hold} {
   puts $summary [format "%-40s %10.1f ps" "Total negative $side slack, $mode $corner" \
     [total_negative_slack -$delay]]
   puts $summary [format "%-40s %10d" "Failing $side endpoints, $mode $corner" $failing]
-  puts $summary [format "%-40s %10d" "Cells on failing $side paths" [dict size $on_paths]]
+  puts $summary [format "%-40s %10d" "Endpoints under the $side aim, [format %.0f $aim] ps" $listed]
+  puts $summary [format "%-40s %10d" "Cells on paths under the $side aim" [dict size $on_paths]]
 
   report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/${side}_paths.rpt

@@ -70,10 +70,9 @@ reason = "scan flops are swapped and chains stitched after placement"
 # Frozen A0 layout
 # ----------------------------------------------------------------------------
 
-# Only fill may change place: each round takes the fill out and lays it again
-# around its new and resized cells.
+# Threshold swaps keep every cell in its site, so the fill of round 1 stands
+# where A0's does and no cell is excepted. A round that adds or resizes cells
+# lays its fill again, and then lists FILLER_* under except with that reason.
 [frozen]
 start  = "build/dof_slice/6_final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "FILLER_*: fill is removed before each round's repair and laid again after it"
