@@ -45,6 +45,8 @@ R23  both       CI         passed         --        --          --        0    b
 R24  dof_top    route      +22.5 (tbl.)   --        +7.5 (FF)   none      0    SLVT 35.9%, dropped  d542ad7
 R25  dof_top    sign-off   -22.6 (SS)     --        +7.9 (FF)   --        0    SIGNOFF FAIL         d542ad7
 R26  dof_top    route      -24.0 (tbl.)   --        +8.0 (FF)   none      0    port buffers, 27.1%  see R26
+R27  dof_slice  B0 gap     +15.2 at 675   0         +1.5        --        --   0 failing endpoints  f9b1567
+R28  dof_slice  B0 ECO     +16.2 at 675   0         +1.5        --        0    4 of 59,182, 11.5%   ba5a411
 ===  =========  =========  =============  ========  ==========  ========  ===  ===================  =======
 
 Records
@@ -764,3 +766,126 @@ scan-flush-top passed against the pending list: flat setup at func SS
 +8.0 ps at FF, shift setup +1,471 ps, the top's ECO netlist proved equal to
 the RTL, and every top scan chain flushed. The top's whole sign-off run and
 CI were not run again on this layout.
+
+R27 B0 gap of the routed A0 slice
+---------------------------------
+
+The routed A0 slice (its final netlist, with the parasitics that R20's
+sign-off extracted for each corner) was timed at 675 ps with the slice's own
+constraints, one corner a session (make b0-gap-slice). The same session at
+704 ps read +23.9 ps of setup and +23.1 ps of hold at func SS, R20's figures,
+before the 675 ps figures were taken. At 675 ps no endpoint fails in any mode
+or corner:
+
+=============  ==========  ==========
+Mode, corner   Setup       Hold
+=============  ==========  ==========
+func SS        +15.2 ps    +21.9 ps
+func TT        +67.9 ps    +15.9 ps
+func FF        +89.7 ps    +10.1 ps
+shift SS       +1,027 ps   +1.5 ps
+shift TT       +1,094 ps   +7.0 ps
+shift FF       +1,132 ps   +7.8 ps
+=============  ==========  ==========
+
+Setup at func SS lost 8.7 ps, not the 29 ps of the shorter period, because
+the worst paths are input-port paths, which keep 30% of the period inside:
+202.5 ps at 675 ps against 211.2 ps at 704 ps. No register-to-register path
+comes within 25 ps of failing at 675 ps, as the flow's repair to a 30 ps
+margin intended (specification, section Margins for B0). Hold does not
+depend on the period, apart from the earliest input change of 5% (33.75 ps
+in place of 35 ps). The endpoints under the ECO round's aims (24 ps of setup,
+2 ps of hold) are these:
+
+=========================================  =========  ==========
+Paths                                      Endpoints  Worst
+=========================================  =========  ==========
+in_data[*] to data_q[*], func SS setup     28         +15.2 ps
+out_credit to out_credit_q, func SS setup  1          +19.9 ps
+in_valid to valid_q, func SS setup         1          +21.0 ps
+scan_in[2] to the first flop of its chain,  1          +1.5 ps
+shift SS hold
+=========================================  =========  ==========
+
+Their paths hold 122 cells, against 2,959 allowed (5% of 59,182): on the
+setup paths 42 BUFx2 and 21 BUFx4 port and hold buffers, 25 SLVT buffers, two
+SLVT AND2x4 and the 30 input registers, and on the hold path its register and
+one buffer. The worst input path is a port buffer and two hold buffers (75 ps)
+into a register whose early clock edge comes at 310 ps, against the reference
+register's late edge at 368 ps. The clock tree and the hold buffers of the
+earliest-change budget, not the sizes of its cells, set its slack.
+
+A first version of the session in the layout tool's timer read the shift
+modes up to 20.5 ps off sign-off (1,006.9 ps of setup at shift SS). That
+session picks another register as the reference of the port budgets, and
+the sessions now run in OpenROAD's timer, which repeats every R20 slack of
+the table above to 0.1 ps (see the tools notes). A run without LEF views
+also counted the SRAMs in the mean clock arrival, and one with the kit's
+register libraries left the registers behind the clock gates untimed in
+shift mode, where SE is held at 1. The sessions read the LEF views, and a
+copy of the register libraries without the condition on the clock gate's
+falling arc, as sign-off's own copy does.
+
+R28 B0 ECO round 1 of the slice
+-------------------------------
+
+The first round (make b0-round-slice) read A0's routed database and R20's
+parasitics at SS and FF, and repaired at 675 ps towards 24 ps of setup and
+2 ps of hold, with sizing, threshold swaps and buffering only. It swapped
+four input-port buffers from RVT to LVT (input10551, input10563, input10577
+and input10593, on in_data[25], [36], [49] and [63]) and could do no more:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0033] No hold violations found.
+
+A swap of threshold keeps a cell's layout, so the round destroyed no wire.
+The router re-made the pin access on four nets of two of the swapped
+buffers, and its check found no violation. An earlier run of the round that
+routed the eight nets of the swapped cells again gave the same cells and
+0 violations too. The figures before and after, all at 675 ps:
+
+==========================================  ==========  ==========
+Figure                                      A0 (R27)    Round 1
+==========================================  ==========  ==========
+Setup, func SS, sign-off                    +15.2 ps    +16.2 ps
+Hold, func FF, sign-off                     +10.1 ps    +10.1 ps
+Hold, func SS, sign-off                     +21.9 ps    +21.9 ps
+Setup, shift SS, sign-off                   +1,027 ps   +1,027 ps
+Hold, shift FF / SS, sign-off               +7.8 / +1.5 +7.8 / +1.5
+Instances touched (limit 2,959)             --          4
+SLVT share of the standard cells            11.5%       11.5%
+Router violations                           0           0
+Nets with new wires (sign-off frozen)       --          4
+==========================================  ==========  ==========
+
+signoff run signoff/dof_slice_b0.toml --only slack,electrical,clocks,frozen
+(its own output folder) gave:
+
+.. code-block:: text
+
+   FAIL  frozen       7 of 8 items passed, 244 s
+         fail listed: 1 frozen.except names that match no change: FILLER_*
+   PASS  electrical   13 of 13 items passed, 512 s
+   PASS  slack        36 of 36 items passed, 514 s
+   PASS  clocks       10 of 10 items passed, 876 s
+   figures: period_ns=0.675 setup_slack_ns=0.016183 hold_slack_ns=0.001486
+
+The round laid its fill exactly where A0's stood, so the fill exception was
+taken out of the configuration, and a run of frozen alone then passed 7 of 7
+items (cells_resized 4, none added, removed or moved). The project's checks
+(make b0-check-slice) passed: 4 of 59,182 instances touched, no flop added,
+1,593 clock nets and 1,592 tree cells unchanged, 11.5% SLVT and the supply
+wiring unchanged. Each was seen to fail on its damaged case (make
+check-b0-fault). The round's netlist was proved equal to the RTL in 19 s and
+to A0's netlist in 44 s (make b0-equiv-rtl, b0-equiv-a0).
+
+The round gained 1.0 ps. The input registers' clock arrival, which the round
+may not change, sets the input paths' slack, and the 24 ps aim is not within
+reach of cell changes. The shift-mode hold of scan_in[2] (+1.5 ps) is not
+repaired, since the round times func mode only. The whole B0 sign-off run was
+not made: its bench runs at the design file's 704 ps, and runs/signoff.csv
+has no row for dof_slice_b0, so record would fail.
+
