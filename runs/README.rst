@@ -803,7 +803,7 @@ Paths                                      Endpoints  Worst
 in_data[*] to data_q[*], func SS setup     28         +15.2 ps
 out_credit to out_credit_q, func SS setup  1          +19.9 ps
 in_valid to valid_q, func SS setup         1          +21.0 ps
-scan_in[2] to the first flop of its chain,  1          +1.5 ps
+scan_in[2] to its chain's first flop,      1          +1.5 ps
 shift SS hold
 =========================================  =========  ==========
 
@@ -854,7 +854,8 @@ Setup, func SS, sign-off                    +15.2 ps    +16.2 ps
 Hold, func FF, sign-off                     +10.1 ps    +10.1 ps
 Hold, func SS, sign-off                     +21.9 ps    +21.9 ps
 Setup, shift SS, sign-off                   +1,027 ps   +1,027 ps
-Hold, shift FF / SS, sign-off               +7.8 / +1.5 +7.8 / +1.5
+Hold, shift FF, sign-off                    +7.8 ps     +7.8 ps
+Hold, shift SS, sign-off                    +1.5 ps     +1.5 ps
 Instances touched (limit 2,959)             --          4
 SLVT share of the standard cells            11.5%       11.5%
 Router violations                           0           0
