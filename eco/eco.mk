@@ -11,7 +11,7 @@ A0_SIGNOFF     ?= $(SIGNOFF_OUT)/dof_slice
 A0_PARASITICS  := $(A0_SIGNOFF)/parasitics
 B0_TIMING      := scripts/b0_timing.tcl
 B0_TIMER        = openroad -threads $(B0_THREADS) -no_splash -exit
-B0_THREADS     ?= 4
+B0_THREADS     := 4
 B0_TIMEOUT     ?= 1800
 B0_SESSIONS    := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 

@@ -22,7 +22,7 @@ set round_hold_buffers 1
 set round_moves        {size vt_swap buffer}
 
 # ----------------------------------------------------------------------------
-# Session helpers
+# Session procedures
 # ----------------------------------------------------------------------------
 
 # The round's hooks lie apart from the flow's, whose files the flow's input
