@@ -36,7 +36,7 @@ The timing on sign-off parasitics runs in OpenROAD's timer. In laypnr 0.25.0
 the same script read shift SS setup 20.5 ps below sign-off (1,006.9 against
 1,027.4 ps), func SS setup +24.0 against +23.9 ps at 704 ps and func SS hold
 23.0 against 23.1 ps. laypnr's session takes the other branch of sign-off's
-SDC helper, picks another register as the reference of the port budgets
+SDC procedures, picks another register as the reference of the port budgets
 (``u_tables.g_set[1].g_kernel[10].g_entry[10].word_q[1]`` against
 ``u_pipe0.u_in_fifo.g_entry[3].value[23]``), and times an output's reference
 with its early arrival and a reconvergence credit. OpenROAD repeats every
