@@ -92,11 +92,12 @@ set pin_layer_v     M5
 # ----------------------------------------------------------------------------
 
 # Each group of ports keeps to one edge, centred on the central band of a
-# slice row, or ("-") below the west strip. Scan ports of a slice are placed
+# slice row, or ("-") below the west strip. The clock port has a place of
+# its own (pins.tcl). Scan ports of a slice are placed
 # below that slice's own scan pins and leave the group.
 #                   edge    row  ports
 set pin_groups {
-                    left    0    {clk rst_n s_axis_*}
+                    left    0    {rst_n s_axis_*}
                     right   1    {m_axis_*}
                     bottom  -    {scan_*}
 }
@@ -144,9 +145,9 @@ set bump_pitch      40.0
 set bump_size       16.0
 set bump_point_step 4.0
 
-# Each slice's total power at SS, an estimate until the slice's own run
-# measures it: 24 SRAMs at 2.5 mW and the logic of two pipelines
-set slice_power_mw  120.0
+# Each slice's total power on the sign-off workload, as the slice's own
+# sign-off run measured it (record R20)
+set slice_power_mw  176.0
 
 # ----------------------------------------------------------------------------
 # Placement

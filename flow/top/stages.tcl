@@ -66,7 +66,7 @@ foreach slice_corner {SS FF} {
 # otherwise). The final report adds the A0 period, which sign-off times.
 set a0_period          704
 set setup_margin       20
-set hold_margin        0
+set hold_margin        3
 
 # Scan shift runs at 200 MHz. Its constraints time the scan ports, which the
 # functional constraints leave out, and their hold is repaired on its own.
@@ -84,7 +84,7 @@ set route_iterations   64
 set slew_margin        20
 # Margins (ps) of the timing ECO on the routed top
 set eco_setup_margin   5
-set eco_hold_margin    2
+set eco_hold_margin    3
 set fill_masters       {}
 foreach flavor {R L SL} {
   lappend fill_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
@@ -104,7 +104,7 @@ proc read_constraints {} {
   set_wire_rc -signal -layer M6
   set_wire_rc -clock -layer $::clock_rc_layer
   set_dont_use $::dont_use
-  run_hook constraints
+  run_hook top_constraints
 }
 
 proc read_layout_lefs {} {
@@ -144,6 +144,49 @@ proc save_stage {name {with_def 0}} {
   if {$with_def} {
     write_def $::build_dir/$name.def
   }
+}
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+
+# A few markers can stay where a wire meets a slice's edge beside its pin.
+# The nets that the router's check names lose their wires and are routed
+# again once, from new guides.
+proc marked_nets {report} {
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} {
+    error "route: the router wrote no check report"
+  }
+  set source [open $report]
+  set nets [lsort -unique [regexp -all -inline -line {net:\S+} [read $source]]]
+  close $source
+  lmap net $nets {string range $net 4 end}
+}
+
+proc reroute_marked_nets {report} {
+  set block [ord::get_db_block]
+  set marked [marked_nets $report]
+  if {[llength $marked] == 0} {
+    return
+  }
+  puts "route: [llength $marked] nets with markers routed again: $marked"
+  global_route -start_incremental
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route: the check names no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::route_iterations \
+    -bottom_routing_layer $::min_layer \
+    -top_routing_layer $::max_layer \
+    -verbose 1
 }
 
 # ----------------------------------------------------------------------------
