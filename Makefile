@@ -638,9 +638,8 @@ define signoff_level
 endef
 
 # Drop at the top's own cells, from the pin voltages of the top's sign-off
-# run. Sign-off loads each slice's power at a few points of its supply
-# straps, so its figure at the slices stands open, and each slice's own drop
-# comes from the slice's run. 1.5% is the top's share of the drop.
+# run, leaving out the slices, whose drop the next check takes. 1.5% is the
+# top's share of the drop.
 CELL_DROP = python3 scripts/check_cell_drop.py
 
 .PHONY: cell-drop-top check-cell-drop-fault
