@@ -172,3 +172,91 @@ engine: interface.
 
 Finding 12 is covered by the specification alone, because the flow runs at
 PIPES_PER_SLICE = 2.
+
+Top clock trunk and floorplan
+=============================
+
+The top's clock trunk, its register taps and the clock port's new place on
+the south edge (specification, section Clocking) were reviewed against the
+requirements in the same way, on the tree step's figures and the first
+routed top of record R29. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 18
+     - The clock port stands on the south edge, at x = 379.7 um, while the
+       interface, the integration notes and the floorplan check still put it
+       on the west edge. The check failed on the placed top with
+       ``FAIL pin sides 1 on a wrong side ['clk:south']``.
+     - serious
+     - The interface, the integration notes and the check give the south
+       edge.
+     - make check-floorplan
+   * - 19
+     - The slice pins were trimmed on the tree step's estimate (227.4 to
+       235.0 ps at SS), and the first routed top spread them from 238.9 to
+       262.6 ps at SS and by 23.2 ps at FF. The tap chains loaded the pin
+       drivers' nets with their long wires.
+     - serious
+     - Each tap chain starts with a buffer beside its pin driver. The routed
+       top of record R29 spreads the pins by 9.6 ps at SS and 8.7 ps at FF.
+       No limit on the spread fails the step yet.
+     - clock report of the routed top (R29)
+   * - 20
+     - The middle row's pins lacked the spine's 228 um of wire, which delay
+       cells sized at SS stood in for, so the row arrived 10.4 ps (SS) and
+       17.3 ps (FF) early on the first routed top.
+     - serious
+     - The middle row's spine runs the same wire up the middle channel and
+       back, so every pin has the same buffers and wires.
+     - clock report of the routed top (R29)
+   * - 21
+     - Each slice meets the top at its own pin's offset from the mean, so on
+       the first routed top slice 5's registers ran 21.3 ps (SS) after the
+       top's mean.
+     - serious
+     - Findings 19 and 20 bring the largest offset to 15.8 ps at FF in the
+       flat clock report of R29, where the stock tree gave 14.8 ps. No
+       limit is set on the figure.
+     - make clock-report, flat timing
+   * - 22
+     - The insertion budget's bound is 239 ps, but its aim reads 240 to
+       250 ps, and the derivation covers the input ports only.
+     - serious
+     - None yet. The routed top reaches its farthest slice pin at 247.8 ps
+       (SS), and both the input and the output ports meet 675 ps in the
+       flow's timing (+7.2 ps, R29).
+     - top's final report at 675 ps
+   * - 23
+     - The slice origins snapped up to the 0.192 um grid, which left channels
+       of 12.018 and 12.096 um against the requirements' 12 um.
+     - serious
+     - The upper column and rows snap down: channels of 11.83 and 11.90 um.
+     - make check-floorplan
+   * - 24
+     - Only the trunk and pin buffers carried do-not-touch, so the B0 ECO
+       could have resized the 151 delay buffers of the taps.
+     - serious
+     - The delay buffers carry do-not-touch too. The B0 checks compare the
+       clock tree's cells and sinks with A0's.
+     - make b0-check-slice
+   * - 25
+     - The top's placed drop estimate loaded each slice with 120 mW, against
+       the 176.2 mW that the slice's sign-off run measured.
+     - minor
+     - The estimate loads each slice with 176 mW.
+     - top's placed drop estimate
+   * - 26
+     - The specification's 540 to 630 ps for a bare wire across a slice
+       does not follow from the kit's M6 and M7 resistance and capacitance,
+       which give about 82 to 93 ps for 342 um.
+     - minor
+     - None yet.
+     - none
