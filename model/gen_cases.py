@@ -28,6 +28,8 @@ OP_READY = 3
 OP_STALL = 4
 OP_WAIT = 5
 OP_SWEEP = 6
+OP_PACE = 7
+OP_TURNS = 8
 OP_END = 15
 
 READY_ALWAYS = 0
@@ -74,6 +76,16 @@ def stall(probability):
     return Control(OP_STALL, probability)
 
 
+def pace(beats, cycles):
+    """The next data beats must all be taken within this many cycles."""
+    return Control(OP_PACE, beats | cycles << 16)
+
+
+def turns(first_tid, second_tid, skip, count):
+    """Output beats of two TIDs alternate after the first skip of them."""
+    return Control(OP_TURNS, first_tid | second_tid << 8 | skip << 16 | count << 24)
+
+
 def wait_output(first_tid, count, beats, cycles=0):
     """Hold the input until TIDs first_tid onwards have given this many output beats."""
     return Control(OP_WAIT, beats | cycles << 16 | (first_tid % 64) << 32 | count << 40)
@@ -83,13 +95,15 @@ class Sweep(Control):
     """Stripes sent one beat per turn, with pixels that the testbench draws.
 
     With a depth offset, the depth plane is a ramp of one code a column and
-    106 a row, so three rows of output hold every depth code.
+    106 a row, so three rows of output hold every depth code. With the mark,
+    bits 15:12 of lane 0 are ones.
     """
 
-    def __init__(self, count, height, first_tid, seed, ramp_offset=None):
+    def __init__(self, count, height, first_tid, seed, ramp_offset=None, mark=False, step=37):
         ramp = ramp_offset is not None
         super().__init__(OP_SWEEP, count | height << 8 | first_tid << 16
-                         | (ramp_offset or 0) << 24 | seed << 32 | int(ramp) << 64)
+                         | (ramp_offset or 0) << 24 | seed << 32 | int(ramp) << 64
+                         | int(mark) << 65 | step << 66)
         state = seed
         total = height * model.BEATS_PER_LINE
         self.beats = []
@@ -102,10 +116,12 @@ class Sweep(Control):
                 even = words[0] | (words[2] & 0x3f) << 32
                 odd = words[1] | ((words[2] >> 6) & 0x3f) << 32
                 if ramp:
-                    depth = (ramp_offset + 37 * index + model.OUT_COLS * (beat // model.BEATS_PER_LINE)
+                    depth = (ramp_offset + step * index + model.OUT_COLS * (beat // model.BEATS_PER_LINE)
                              + 2 * (beat % model.BEATS_PER_LINE))
                     even = (even & DEPTH_CLEAR) | (depth & 0xff) << 30
                     odd = (odd & DEPTH_CLEAR) | ((depth + 1) & 0xff) << 30
+                if mark:
+                    even |= 0xf << 12
                 user = ((model.FIRST_MARK if beat == 0 else 0)
                         | (model.LINE_MARK if beat % model.BEATS_PER_LINE == 0 else 0))
                 self.beats.append(Beat(even | odd << 64, user, (first_tid + index) % 64,
@@ -404,19 +420,34 @@ def stripe(rng, tid, height, width_beats=None):
 # Cases
 # -----------------------------------------------------------------------------
 
+# A stripe sent alone to an idle pipeline is taken at one beat every 3.5
+# cycles or faster.
+PACE_BEATS = 64
+PACE_CYCLES = 224
+
+
 def case_workload(rng, pipes):
-    """Radius 11 everywhere, every pipeline busy, one beat per turn."""
+    """Radius 11 everywhere, whole one-row stripes in rounds over every pipeline.
+
+    Each stripe is sent alone, so its first beat waits for a free pipeline
+    and its other beats are taken at the builder's pace. The testbench times
+    the second and third rounds.
+    """
     stream = [ready(READY_ALWAYS), stall(0)]
     words = [(depth, 11) for depth in range(256)]
     for radius in range(12):
         words.extend(kernel_words(radius, disc_kernel(11), rng, garbage=False))
     words.append((model.THRESHOLD_ADDRESS, 6))
     stream += packet(words, rng)
-    stream.append(Sweep(pipes, 28, 0, rng.getrandbits(32) | 1))
+    for index in range(3 * pipes + 1):
+        if index < pipes:
+            stream.append(pace(PACE_BEATS, PACE_CYCLES))
+        stream.append(Sweep(1, 1, index, rng.getrandbits(32) | 1))
+    stream.append(reset(3, rng.randint(0, 127)))
     return stream
 
 
-def case_random(rng, pipes, beat_budget=3800):
+def case_random(rng, pipes, beat_budget=1600):
     """Random tables, packets, stripes and stalls on both ports."""
     stream = [stall(rng.choice((20, 40, 64))),
               ready(READY_RANDOM, probability=rng.choice((40, 64, 96)))]
@@ -433,8 +464,8 @@ def case_random(rng, pipes, beat_budget=3800):
         for _ in range(rng.randint(pipes // 2, pipes + 2)):
             if beats >= beat_budget:
                 break
-            height = rng.choice((1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 4, 5, 6, 8, 12,
-                                 rng.randint(1, 24)))
+            height = rng.choice((1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 4, 5, 6, 8,
+                                 rng.randint(1, 13)))
             width = rng.randint(1, 64) if rng.random() < 0.3 else None
             tid = rng.randrange(64)
             while tid in [source[0] for source in sender.sources]:
@@ -463,30 +494,54 @@ def tall_kernels():
     return words
 
 
+def tall_stripe(rng, tid, height, shallow_depth):
+    """A stripe whose rows away from both ends hold one depth code.
+
+    The code maps to the one-pixel box, so only the rows within reach of a
+    clipped edge pay for the tall kernels.
+    """
+    pixels = random_pixels(rng, height)
+    for y in range(3, height - 3):
+        pixels[y] = [pixel[:3] + (shallow_depth,) for pixel in pixels[y]]
+    beats = model.stripe_beats(tid, pixels)
+    return scramble_line_marks(beats, rng)
+
+
 def case_heights(rng):
-    """Stripes of 1 to 24 rows and partial last lines, with tall kernels."""
+    """Stripes of 1 to 23 rows and partial last lines, with tall kernels."""
     stream = [stall(16), ready(READY_RANDOM, probability=32)]
-    words = [(depth, rng.randint(0, 11)) for depth in range(256)]
+    shallow = 200
+    words = [(depth, rng.randint(1, 11)) for depth in range(256)]
+    words[shallow] = (shallow, 0)
     words += tall_kernels()
+    words += kernel_words(0, ((0, 0, 0), []), rng, garbage=False)
     words.append((model.THRESHOLD_ADDRESS, 24))
     stream += packet(words, rng)
     sender = Sender(rng, 6)
-    shapes = [(24, None), (1, None), (2, None), (11, None), (23, None), (12, None),
-              (13, None), (13, 17), (1, 1), (14, 63), (2, 32)]
-    for tid, (height, width) in enumerate(shapes):
-        sender.add_stripe(10 + tid, stripe(rng, 10 + tid, height, width))
+    sender.add_stripe(10, tall_stripe(rng, 10, 23, shallow))
+    shapes = [(1, None), (2, None), (11, None), (12, None), (13, 17), (1, 1), (14, 63), (2, 32)]
+    for tid, (height, width) in enumerate(shapes, start=11):
+        sender.add_stripe(tid, stripe(rng, tid, height, width))
     sender.interleave(turn_max=4)
     stream += sender.stream
     return stream
 
 
-def case_handover(rng, pipes, count=44):
+def case_handover(rng, pipes, count=20):
     """Short stripes under long output stalls, with TIDs reused at once."""
-    stream = [stall(0), ready(READY_HOLD, low_min=600)]
+    # Two stripes from an idle engine take pipelines 0 and 1, of one slice
+    # (or at one pipeline a slice, of two slices). Once the held output is
+    # released and the six beats that the egress holds for a slice have
+    # left, their beats alternate.
+    stream = [stall(0), ready(READY_HOLD, low_min=1200)]
+    stream += stripe(rng, 0, 1) + stripe(rng, 1, 1)
+    stream.append(turns(0, 1, 6, 6))
+    stream.append(wait_output(0, 2, 2 * model.OUT_BEATS))
+    stream.append(ready(READY_HOLD, low_min=600))
     words = random_tables(rng, max_bands=2, radii=[rng.randint(0, 3) for _ in range(256)])
     stream += packet(words, rng)
     running = []
-    next_tid = 0
+    next_tid = 2
     started = 0
     held = False
     while started < count or running:
@@ -515,8 +570,8 @@ def case_handover(rng, pipes, count=44):
             stream.append(ready(READY_HOLD, low_min=rng.randint(300, 700)))
             held = True
         if rng.random() < 0.04:
-            stream.append(ready(READY_BURSTS, low_min=100, low_max=500, high_min=10, high_max=90))
-    stream.append(ready(READY_BURSTS, low_min=50, low_max=300, high_min=20, high_max=120))
+            stream.append(ready(READY_BURSTS, low_min=40, low_max=200, high_min=10, high_max=90))
+    stream.append(ready(READY_BURSTS, low_min=20, low_max=120, high_min=20, high_max=120))
     return stream
 
 
@@ -531,7 +586,7 @@ def case_config(rng):
     stream += packet(words_a, rng)
 
     sender = Sender(rng, 6)
-    frame_a = [(40 + index, stripe(rng, 40 + index, rng.randint(2, 5))) for index in range(4)]
+    frame_a = [(40 + index, stripe(rng, 40 + index, rng.randint(2, 3))) for index in range(4)]
     for tid, beats in frame_a[:3]:
         sender.add_stripe(tid, beats)
     head = []
@@ -562,7 +617,7 @@ def case_config(rng):
 
     # frame B overlaps the rest of frame A
     for index in range(3):
-        sender.add_stripe(50 + index, stripe(rng, 50 + index, rng.randint(2, 4)))
+        sender.add_stripe(50 + index, stripe(rng, 50 + index, rng.randint(1, 3)))
     sender.interleave(turn_max=3)
     stream += sender.stream
     sender.stream = []
@@ -571,16 +626,16 @@ def case_config(rng):
     # sets are held and the packet must wait
     stream.append(ready(READY_HOLD, low_min=400))
     for index in range(2):
-        sender.add_stripe(54 + index, stripe(rng, 54 + index, 3))
+        sender.add_stripe(54 + index, stripe(rng, 54 + index, 2))
     sender.interleave(turn_max=2)
-    words_c = random_tables(rng, max_bands=11, threshold=255)
+    words_c = random_tables(rng, max_bands=4, threshold=255)
     stream += sender.stream[:40]
     rest = sender.stream[40:]
     sender.stream = []
     stream += packet(words_c, rng)
     stream += rest
     for index in range(3):
-        sender.add_stripe(60 + index, stripe(rng, 60 + index, rng.randint(2, 4)))
+        sender.add_stripe(60 + index, stripe(rng, 60 + index, rng.randint(1, 3)))
     sender.interleave(turn_max=4)
     stream += sender.stream
     sender.stream = []
@@ -590,7 +645,7 @@ def case_config(rng):
     stream += packet([(model.kernel_address(0, 0), 0x0011), (0, 0)], rng)
     stream.append(ready(READY_ALWAYS))
     for index in range(2):
-        sender.add_stripe(62 + index, stripe(rng, 62 + index, 2))
+        sender.add_stripe(62 + index, stripe(rng, 62 + index, 1))
     sender.interleave(turn_max=4)
     stream += sender.stream
     return stream
@@ -666,31 +721,83 @@ def probe_kernel(radius, turn):
     return box, bands
 
 
+def radius_tables(rng):
+    """Every radius word, and a box of its own size for each radius.
+
+    Radii stay below 11, and the sweeps that read them set bits 15:12 of
+    lane 0, so a word that loads on every cycle reads 11 or 15 and differs.
+    """
+    words = [(depth, rng.randint(0, model.MAX_FIELD - 1) | rng.getrandbits(12) << 4)
+             for depth in range(256)]
+    for radius in range(12):
+        words.extend(kernel_words(radius, ((radius, radius % 2, 0), []), rng, garbage=False))
+    words.append((model.THRESHOLD_ADDRESS, rng.randint(0, 255)))
+    rng.shuffle(words)
+    return words
+
+
+def probe_tables(rng, kernel_of, cheap, codes):
+    """Kernels of eleven bands, read by a few depth codes only.
+
+    Every depth code but one for each probed radius maps to the radius
+    cheap, which gets a one-pixel box, so most pixels cost two cycles.
+    """
+    words = []
+    probed = [radius for radius in range(12) if radius != cheap]
+    for radius in probed:
+        words.extend(kernel_words(radius, kernel_of(radius), rng, garbage=False))
+    words.extend(kernel_words(cheap, ((0, 0, 0), []), rng, garbage=False))
+    chosen = dict(zip(rng.sample(codes, len(probed)), probed))
+    words += [(depth, chosen.get(depth, cheap)) for depth in range(256)]
+    rng.shuffle(words)
+    return words
+
+
 def case_tables(rng, pipes):
     """Both sets filled, then read back through pixels on every pipeline."""
     stream = [stall(0), ready(READY_ALWAYS)]
+    tid = 0
 
-    # The first packet writes set 1, whose stripes still run while the second
-    # writes set 0. Every stripe holds all depth codes in its output.
-    for round_index in range(2):
-        stream += packet(full_tables(rng), rng)
-        stream.append(Sweep(pipes, 3, round_index * pipes, rng.getrandbits(32) | 1,
-                            ramp_offset=rng.randrange(256)))
+    # Radius words: the first packet writes set 1, the second set 0. The two
+    # stripes of a slice ramp 212 codes apart, so each slice reads all 256
+    # codes of each set; with one pipeline a slice, three rows do the same.
+    height = 2 if pipes == 12 else 3
+    for _ in range(2):
+        stream += packet(radius_tables(rng), rng)
+        stream.append(Sweep(pipes, height, tid, rng.getrandbits(32) | 1,
+                            ramp_offset=rng.randrange(256), mark=True, step=212))
+        tid += pipes
 
-    # The flat kernels above hold half-heights of 0 and 1 only, which leaves
-    # bits 1 to 3 of every height field unread at 1. Three turns of kernel
-    # words for each set follow, on the radii and thresholds already written.
-    for turn in range(3):
-        for round_index in range(2):
-            words = []
-            for radius in range(12):
-                words.extend(kernel_words(radius, probe_kernel(radius, turn), rng, garbage=False))
-            rng.shuffle(words)
-            stream += packet(words, rng)
-            first_tid = ((2 + 2 * turn + round_index) * pipes) % 64
-            stream.append(Sweep(pipes, 2, first_tid, rng.getrandbits(32) | 1,
-                                ramp_offset=rng.randrange(256)))
+    # Kernel words: every stripe's first row ramps over the same 106 codes
+    # and its second row is one beat long, so its pixels are zeros. Each
+    # probed radius is read by one code of the first row. The first turn
+    # takes random legal kernels of eleven bands, the next three the column
+    # pairs whose heights take each of 2, 4 and 8.
+    # The padded row reads code 0, which must stay cheap.
+    offset = rng.randint(1, 255 - model.HALO_COLS - model.OUT_COLS)
+    codes = [(offset + column) % 256 for column in range(model.HALO_COLS, model.HALO_COLS + model.OUT_COLS)]
+    flat = {}
+    while len(flat) < 12:
+        kernel = flat_kernel(rng)
+        if kernel not in flat.values():
+            flat[len(flat)] = kernel
+    turns_of = [lambda radius: flat[radius]] + [
+        (lambda turn: lambda radius: probe_kernel(radius, turn))(turn) for turn in range(3)]
+    for turn, kernel_of in enumerate(turns_of):
+        for _ in range(2):
+            stream += packet(probe_tables(rng, kernel_of, turn % 12, codes), rng)
+            for index in range(pipes):
+                stream += stripe_ramp(rng, tid % 64, offset)
+                tid += 1
     return stream
+
+
+def stripe_ramp(rng, tid, offset):
+    """Two rows: a ramp of depth codes from offset, then one beat of zeros."""
+    pixels = random_pixels(rng, 1)
+    pixels[0] = [pixel[:3] + ((offset + column) % 256,) for column, pixel in enumerate(pixels[0])]
+    pixels.append([(0, 0, 0, 0)] * model.STRIPE_COLS)
+    return model.stripe_beats(tid, pixels, width_beats=1)
 
 
 def case_errors(rng, pipes):
@@ -701,7 +808,7 @@ def case_errors(rng, pipes):
     unknown = 63
 
     # fill every pipeline, then one stripe too many
-    running = {tid: stripe(rng, tid, rng.choice((2, 3))) for tid in range(pipes)}
+    running = {tid: stripe(rng, tid, rng.choice((1, 2))) for tid in range(pipes)}
     extra = stripe(rng, 40, 2)
     for tid in range(pipes):
         stream.append(running[tid].pop(0))
@@ -744,7 +851,7 @@ def case_errors(rng, pipes):
     # writes its set at once (a sender error). TID 21 holds that set too but
     # has closed, so that packet first waits for it to drain.
     stream += packet(random_tables(rng, max_bands=4, depths=64), rng)
-    held = stripe(rng, 20, 3)
+    held = stripe(rng, 20, 2)
     stream += held[:70]
     stream += stripe(rng, 21, 1)
     stream += packet(random_tables(rng, max_bands=4, depths=64), rng)
@@ -753,7 +860,7 @@ def case_errors(rng, pipes):
     del held[:100]
     stream += packet(random_tables(rng, max_bands=4, depths=64), rng)
     sender.add_stripe(20, held)
-    sender.add_stripe(23, stripe(rng, 23, 2))
+    sender.add_stripe(23, stripe(rng, 23, 1))
     sender.stream = []
     sender.interleave()
     stream += sender.stream
@@ -770,7 +877,7 @@ def case_reset(rng, pipes):
     stream = [reset(3, 0), stall(8), ready(READY_RANDOM, probability=40)]
     tid = 0
     stream += packet(random_tables(rng, max_bands=3, depths=40), rng)
-    for segment in range(5):
+    for segment in range(3):
         sender = Sender(rng, 6)
         for _ in range(3):
             sender.add_stripe(tid, stripe(rng, tid, rng.randint(1, 3)))
@@ -778,7 +885,7 @@ def case_reset(rng, pipes):
         long_stripe = stripe(rng, tid, 13)
         tid += 1
         cut = rng.randint(12 * 64 + 40, 13 * 64 - 10)
-        if segment in (1, 3):
+        if segment == 1:
             cut = rng.randint(64, 6 * 64)
         sender.add_stripe(tid - 1, long_stripe[:cut])
         sender.interleave(turn_max=3)

@@ -23,6 +23,8 @@ module dof_tb;
   localparam logic [3:0] OP_STALL  = 4'd4;
   localparam logic [3:0] OP_WAIT   = 4'd5;
   localparam logic [3:0] OP_SWEEP  = 4'd6;
+  localparam logic [3:0] OP_PACE   = 4'd7;
+  localparam logic [3:0] OP_TURNS  = 4'd8;
   localparam logic [3:0] OP_END    = 4'd15;
 
   localparam logic [3:0] READY_ALWAYS = 4'd0;
@@ -43,10 +45,12 @@ module dof_tb;
   localparam int FLUSH_CYCLES    = 300;
   localparam int MAX_ERRORS      = 10;
 
-  // The workload's window opens once every pipeline has begun output row 12.
-  // Until then the builder fills the free half of the row window at the full
-  // input rate, which is no steady state.
-  localparam int STEADY_BEATS    = (WINDOW_ROWS / 2) * OUT_BEATS;
+  // The workload sends whole one-row stripes, one open at a time. Its window
+  // runs from the first beat of the second round of stripes to the first of
+  // the fourth, so it holds two rounds in which every pipeline is busy and
+  // each first beat waits for a pipeline to be freed.
+  localparam int WINDOW_OPEN_STRIPE  = NUM_PIPES + 1;
+  localparam int WINDOW_CLOSE_STRIPE = 3 * NUM_PIPES + 1;
 
   // The specification's limit is 25 cycles per input pixel in each pipeline,
   // 681 Mpix/s for twelve pipelines at 0.704 ns. It is scaled by the pipeline
@@ -133,7 +137,7 @@ module dof_tb;
   int received         = 0;
   int received_total   = 0;
   int unchecked_total  = 0;
-  int tids_steady      = 0;
+  int stripes_begun    = 0;
 
   int unsigned cycle         = 0;
   int unsigned last_progress = 0;
@@ -151,6 +155,21 @@ module dof_tb;
   // output hold check
   bit          hold_pending = 1'b0;
   logic [71:0] hold_beat    = '0;
+
+  // input pace: the next pace_beats data beats within pace_cycles
+  int          pace_beats     = 0;
+  int          pace_cycles    = 0;
+  int unsigned pace_start     = 0;
+  bit          pace_running   = 1'b0;
+  int          pace_runs      = 0;
+  int          pace_slowest   = 0;
+
+  // output turns: beats of two TIDs alternate once the first turn_skip have left
+  int          turn_tid [2];
+  int          turn_skip      = 0;
+  int          turn_count     = 0;
+  int          turn_seen      = 0;
+  int          turn_last      = -1;
 
   // workload window
   bit          window_open    = 1'b0;
@@ -223,7 +242,6 @@ module dof_tb;
     end
     outstanding = 0;
     received    = 0;
-    tids_steady = 0;
     while (expected_pointer < EXPECTED_WORDS
            && (expected[expected_pointer][71:68] == KIND_BEAT
                || expected[expected_pointer][71:68] == KIND_LOOSE)) begin
@@ -318,24 +336,52 @@ module dof_tb;
         received_total++;
         position[tid] = entry[60] ? 0 : position[tid] + 1;
         taken[tid]++;
-        if (taken[tid] == STEADY_BEATS + 1) tids_steady++;
+      end
+
+      // turns of two TIDs
+      if (turn_count > 0 && (tid == turn_tid[0] || tid == turn_tid[1])) begin
+        turn_seen++;
+        if (turn_seen > turn_skip + 1 && tid == turn_last)
+          fail($sformatf("output beat %0d of TIDs %0d and %0d: TID %0d sent twice in a row",
+                         turn_seen, turn_tid[0], turn_tid[1], tid));
+        turn_last = tid;
+        if (turn_seen == turn_skip + turn_count) turn_count = 0;
       end
     end
 
-    // workload window: every pipeline is on output row 12, no stripe has ended
-    if (input_fire) last_progress = cycle;
-    if (!window_open && !window_closed && tids_steady == NUM_PIPES) begin
-      window_open  = 1'b1;
-      window_start = cycle;
+    // input pace
+    if (input_fire && !s_axis_tuser[2] && pace_beats > 0) begin
+      if (!pace_running) begin
+        pace_running = 1'b1;
+        pace_start   = cycle;
+      end
+      pace_beats--;
+      if (pace_beats == 0) begin
+        pace_running = 1'b0;
+        pace_runs++;
+        if (int'(cycle - pace_start) > pace_slowest) pace_slowest = int'(cycle - pace_start);
+        if (int'(cycle - pace_start) > pace_cycles)
+          fail($sformatf("input beats took %0d cycles, at most %0d allowed",
+                         cycle - pace_start, pace_cycles));
+      end
     end
-    if (window_open && input_fire && !s_axis_tuser[2]) begin
-      window_beats++;
-      if (s_axis_tlast) begin
+
+    // workload window, counted in first beats of stripes
+    if (input_fire) last_progress = cycle;
+    if (input_fire && !s_axis_tuser[2] && s_axis_tuser[0]) begin
+      stripes_begun++;
+      if (stripes_begun == WINDOW_OPEN_STRIPE && !window_closed) begin
+        window_open  = 1'b1;
+        window_start = cycle;
+      end
+      if (stripes_begun == WINDOW_CLOSE_STRIPE && window_open) begin
         window_open   = 1'b0;
         window_closed = 1'b1;
         window_end    = cycle;
       end
     end
+    if (window_open && input_fire && !s_axis_tuser[2])
+      window_beats++;
 
     // watchdog
     if (cycle > WATCHDOG_CYCLES) begin
@@ -417,7 +463,10 @@ module dof_tb;
 
   // Stripes are sent one beat per turn, with pixels drawn from a seeded
   // xorshift. With the ramp flag, the depth instead steps by one a column and
-  // by 106 a row, so any three rows of output hold all 256 depth codes.
+  // by 106 a row, so any three rows of output hold all 256 depth codes, and
+  // the stripes of a sweep start their ramps a given step apart. With the
+  // mark flag, bits 15:12 of lane 0 are ones, the field that a slice
+  // takes as a radius value when it loads a configuration word.
   task automatic send_sweep(logic [75:0] payload);
     int unsigned count;
     int unsigned height;
@@ -425,6 +474,8 @@ module dof_tb;
     int unsigned offset;
     int unsigned state;
     bit          ramp;
+    bit          mark;
+    int unsigned step;
     int unsigned draws [3];
     int unsigned depth;
     logic [91:0] word;
@@ -434,6 +485,8 @@ module dof_tb;
     offset    = int'(payload[31:24]);
     state     = int'(payload[63:32]);
     ramp      = payload[64];
+    mark      = payload[65];
+    step      = payload[74:66] == 0 ? 37 : int'(payload[74:66]);
     for (int beat = 0; beat < height * BEATS_PER_LINE; beat++) begin
       for (int stripe = 0; stripe < count; stripe++) begin
         for (int draw_index = 0; draw_index < 3; draw_index++) begin
@@ -449,11 +502,12 @@ module dof_tb;
         word[75:38] = {draws[2][11:6], draws[1]};
         word[37:0]  = {draws[2][5:0], draws[0]};
         if (ramp) begin
-          depth = offset + 37 * stripe + OUT_COLS * (beat / BEATS_PER_LINE)
+          depth = offset + step * stripe + OUT_COLS * (beat / BEATS_PER_LINE)
                   + 2 * (beat % BEATS_PER_LINE);
           word[37:30] = 8'(depth);
           word[75:68] = 8'(depth + 1);
         end
+        if (mark) word[15:12] = 4'hf;
         send_beat(word);
       end
     end
@@ -572,6 +626,18 @@ module dof_tb;
         OP_STALL: stall_probability = int'(word[7:0]);
         OP_WAIT:  wait_output(word[75:0]);
         OP_SWEEP: send_sweep(word[75:0]);
+        OP_PACE: begin
+          pace_beats  = int'(word[15:0]);
+          pace_cycles = int'(word[31:16]);
+        end
+        OP_TURNS: begin
+          turn_tid[0] = int'(word[5:0]);
+          turn_tid[1] = int'(word[13:8]);
+          turn_skip   = int'(word[23:16]);
+          turn_count  = int'(word[31:24]);
+          turn_seen   = 0;
+          turn_last   = -1;
+        end
         default: fail($sformatf("bad stimulus word %0d", index - 1));
       endcase
     end
@@ -583,10 +649,16 @@ module dof_tb;
     if (m_axis_tvalid) fail("output still valid after the last expected beat");
     if (expected_pointer < EXPECTED_WORDS && expected[expected_pointer][71:68] != KIND_END)
       fail("expected beats of a later epoch were never loaded");
+    if (pace_beats > 0)
+      fail($sformatf("%0d paced input beats were never sent", pace_beats));
+    if (turn_count > 0)
+      fail($sformatf("%0d of %0d output turns of TIDs %0d and %0d were never seen",
+                     turn_skip + turn_count - turn_seen, turn_count, turn_tid[0], turn_tid[1]));
 
     if (test_name == "workload") begin
       if (!window_closed)
-        fail("no steady-state window: a stripe ended before every pipeline produced output");
+        fail($sformatf("no workload window: %0d stripes begun, %0d needed",
+                       stripes_begun, WINDOW_CLOSE_STRIPE));
       else begin
         real rate;
         real limit;
@@ -599,6 +671,9 @@ module dof_tb;
           fail($sformatf("rate %0.1f Mpix/s is below the limit of %0.1f Mpix/s", rate, limit));
       end
     end
+    if (pace_runs > 0)
+      $display("dof_tb: %0d paced runs of input beats, the slowest in %0d cycles", pace_runs,
+               pace_slowest);
     $display("dof_tb: %0d output beats checked in %0d cycles, %0d of them without pixel values",
              received_total, cycle, unchecked_total);
     if (errors == 0) $display("BENCH PASS");
