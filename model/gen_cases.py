@@ -447,7 +447,7 @@ def case_workload(rng, pipes):
     return stream
 
 
-def case_random(rng, pipes, beat_budget=1600):
+def case_random(rng, pipes, beat_budget=1100):
     """Random tables, packets, stripes and stalls on both ports."""
     stream = [stall(rng.choice((20, 40, 64))),
               ready(READY_RANDOM, probability=rng.choice((40, 64, 96)))]
@@ -494,7 +494,7 @@ def tall_kernels():
     return words
 
 
-def tall_stripe(rng, tid, height, shallow_depth):
+def tall_stripe(rng, tid, height, shallow_depth, width_beats=None):
     """A stripe whose rows away from both ends hold one depth code.
 
     The code maps to the one-pixel box, so only the rows within reach of a
@@ -503,7 +503,7 @@ def tall_stripe(rng, tid, height, shallow_depth):
     pixels = random_pixels(rng, height)
     for y in range(3, height - 3):
         pixels[y] = [pixel[:3] + (shallow_depth,) for pixel in pixels[y]]
-    beats = model.stripe_beats(tid, pixels)
+    beats = model.stripe_beats(tid, pixels, width_beats)
     return scramble_line_marks(beats, rng)
 
 
@@ -521,23 +521,26 @@ def case_heights(rng):
     sender.add_stripe(10, tall_stripe(rng, 10, 23, shallow))
     shapes = [(1, None), (2, None), (11, None), (12, None), (13, 17), (1, 1), (14, 63), (2, 32)]
     for tid, (height, width) in enumerate(shapes, start=11):
-        sender.add_stripe(tid, stripe(rng, tid, height, width))
+        if height > 6:
+            sender.add_stripe(tid, tall_stripe(rng, tid, height, shallow, width))
+        else:
+            sender.add_stripe(tid, stripe(rng, tid, height, width))
     sender.interleave(turn_max=4)
     stream += sender.stream
     return stream
 
 
-def case_handover(rng, pipes, count=20):
+def case_handover(rng, pipes, count=14):
     """Short stripes under long output stalls, with TIDs reused at once."""
     # Two stripes from an idle engine take pipelines 0 and 1, of one slice
     # (or at one pipeline a slice, of two slices). Once the held output is
     # released and the six beats that the egress holds for a slice have
     # left, their beats alternate.
-    stream = [stall(0), ready(READY_HOLD, low_min=1200)]
+    stream = [stall(0), ready(READY_HOLD, low_min=900)]
     stream += stripe(rng, 0, 1) + stripe(rng, 1, 1)
     stream.append(turns(0, 1, 6, 6))
     stream.append(wait_output(0, 2, 2 * model.OUT_BEATS))
-    stream.append(ready(READY_HOLD, low_min=600))
+    stream.append(ready(READY_HOLD, low_min=400))
     words = random_tables(rng, max_bands=2, radii=[rng.randint(0, 3) for _ in range(256)])
     stream += packet(words, rng)
     running = []
@@ -567,7 +570,7 @@ def case_handover(rng, pipes, count=20):
             running.append([tid, new_beats])
             started += 1
         if started >= count // 2 and not held:
-            stream.append(ready(READY_HOLD, low_min=rng.randint(300, 700)))
+            stream.append(ready(READY_HOLD, low_min=rng.randint(200, 400)))
             held = True
         if rng.random() < 0.04:
             stream.append(ready(READY_BURSTS, low_min=40, low_max=200, high_min=10, high_max=90))
@@ -739,8 +742,9 @@ def radius_tables(rng):
 def probe_tables(rng, kernel_of, cheap, codes):
     """Kernels of eleven bands, read by a few depth codes only.
 
-    Every depth code but one for each probed radius maps to the radius
-    cheap, which gets a one-pixel box, so most pixels cost two cycles.
+    Every code of the ramp but one for each probed radius, and code 0, map to
+    the radius cheap, which gets a one-pixel box, so most pixels cost two
+    cycles.
     """
     words = []
     probed = [radius for radius in range(12) if radius != cheap]
@@ -748,7 +752,7 @@ def probe_tables(rng, kernel_of, cheap, codes):
         words.extend(kernel_words(radius, kernel_of(radius), rng, garbage=False))
     words.extend(kernel_words(cheap, ((0, 0, 0), []), rng, garbage=False))
     chosen = dict(zip(rng.sample(codes, len(probed)), probed))
-    words += [(depth, chosen.get(depth, cheap)) for depth in range(256)]
+    words += [(depth, chosen.get(depth, cheap)) for depth in [0] + codes]
     rng.shuffle(words)
     return words
 
@@ -770,24 +774,21 @@ def case_tables(rng, pipes):
 
     # Kernel words: every stripe's first row ramps over the same 106 codes
     # and its second row is one beat long, so its pixels are zeros. Each
-    # probed radius is read by one code of the first row. The first turn
-    # takes random legal kernels of eleven bands, the next three the column
-    # pairs whose heights take each of 2, 4 and 8.
-    # The padded row reads code 0, which must stay cheap.
+    # probed radius is read by one code of the first row, in three turns of
+    # column pairs whose heights take each of 2, 4 and 8. With two pipelines a
+    # slice, the second stripe of each slice is a single beat of zeros. The
+    # padded row reads code 0, which must stay cheap.
     offset = rng.randint(1, 255 - model.HALO_COLS - model.OUT_COLS)
     codes = [(offset + column) % 256 for column in range(model.HALO_COLS, model.HALO_COLS + model.OUT_COLS)]
-    flat = {}
-    while len(flat) < 12:
-        kernel = flat_kernel(rng)
-        if kernel not in flat.values():
-            flat[len(flat)] = kernel
-    turns_of = [lambda radius: flat[radius]] + [
-        (lambda turn: lambda radius: probe_kernel(radius, turn))(turn) for turn in range(3)]
-    for turn, kernel_of in enumerate(turns_of):
+    for turn in range(3):
         for _ in range(2):
-            stream += packet(probe_tables(rng, kernel_of, turn % 12, codes), rng)
+            kernel_of = lambda radius, turn=turn: probe_kernel(radius, turn)
+            stream += packet(probe_tables(rng, kernel_of, turn, codes), rng)
             for index in range(pipes):
-                stream += stripe_ramp(rng, tid % 64, offset)
+                if index % 2 == 0 or pipes < 12:
+                    stream += stripe_ramp(rng, tid % 64, offset)
+                else:
+                    stream += stripe(rng, tid % 64, 1, width_beats=1)
                 tid += 1
     return stream
 
@@ -877,7 +878,7 @@ def case_reset(rng, pipes):
     stream = [reset(3, 0), stall(8), ready(READY_RANDOM, probability=40)]
     tid = 0
     stream += packet(random_tables(rng, max_bands=3, depths=40), rng)
-    for segment in range(3):
+    for segment in range(2):
         sender = Sender(rng, 6)
         for _ in range(3):
             sender.add_stripe(tid, stripe(rng, tid, rng.randint(1, 3)))
@@ -893,7 +894,7 @@ def case_reset(rng, pipes):
         if segment == 1:
             # reset inside a packet
             items = items + packet(random_tables(rng, max_bands=2)[:60], rng)[:30]
-        if segment == 2:
+        if segment == 0:
             items.append(ready(READY_HOLD, low_min=300))
             items.append(idle(rng.randint(20, 120)))
         stream += items

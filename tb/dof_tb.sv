@@ -42,7 +42,7 @@ module dof_tb;
   localparam int RESET_RELEASE   = 18;
   localparam int WATCHDOG_CYCLES = 300000;
   localparam int STALL_CYCLES    = 20000;
-  localparam int FLUSH_CYCLES    = 300;
+  localparam int FLUSH_CYCLES    = 150;
   localparam int MAX_ERRORS      = 10;
 
   // The workload sends whole one-row stripes, one open at a time. Its window
