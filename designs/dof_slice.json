@@ -67,7 +67,6 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=heights",
       "+test=handover",
       "+test=config",

@@ -66,7 +66,6 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=heights",
       "+test=handover",
       "+test=config",

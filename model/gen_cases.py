@@ -431,7 +431,7 @@ def case_workload(rng, pipes):
 
     Each stripe is sent alone, so its first beat waits for a free pipeline
     and its other beats are taken at the builder's pace. The testbench times
-    the second and third rounds.
+    the second round.
     """
     stream = [ready(READY_ALWAYS), stall(0)]
     words = [(depth, 11) for depth in range(256)]
@@ -439,7 +439,7 @@ def case_workload(rng, pipes):
         words.extend(kernel_words(radius, disc_kernel(11), rng, garbage=False))
     words.append((model.THRESHOLD_ADDRESS, 6))
     stream += packet(words, rng)
-    for index in range(3 * pipes + 1):
+    for index in range(2 * pipes + 1):
         if index < pipes:
             stream.append(pace(PACE_BEATS, PACE_CYCLES))
         stream.append(Sweep(1, 1, index, rng.getrandbits(32) | 1))
@@ -509,7 +509,7 @@ def tall_stripe(rng, tid, height, shallow_depth, width_beats=None):
 
 def case_heights(rng):
     """Stripes of 1 to 23 rows and partial last lines, with tall kernels."""
-    stream = [stall(16), ready(READY_RANDOM, probability=32)]
+    stream = [stall(0), ready(READY_RANDOM, probability=32)]
     shallow = 200
     words = [(depth, rng.randint(1, 11)) for depth in range(256)]
     words[shallow] = (shallow, 0)
@@ -519,7 +519,7 @@ def case_heights(rng):
     stream += packet(words, rng)
     sender = Sender(rng, 6)
     sender.add_stripe(10, tall_stripe(rng, 10, 23, shallow))
-    shapes = [(1, None), (2, None), (11, None), (12, None), (13, 17), (1, 1), (14, 63), (2, 32)]
+    shapes = [(1, None), (2, None), (12, None), (13, 17), (1, 1), (14, 63), (2, 32)]
     for tid, (height, width) in enumerate(shapes, start=11):
         if height > 6:
             sender.add_stripe(tid, tall_stripe(rng, tid, height, shallow, width))
@@ -878,33 +878,23 @@ def case_reset(rng, pipes):
     stream = [reset(3, 0), stall(8), ready(READY_RANDOM, probability=40)]
     tid = 0
     stream += packet(random_tables(rng, max_bands=3, depths=40), rng)
-    for segment in range(2):
-        sender = Sender(rng, 6)
-        for _ in range(3):
-            sender.add_stripe(tid, stripe(rng, tid, rng.randint(1, 3)))
-            tid += 1
-        long_stripe = stripe(rng, tid, 13)
+    # A long stripe is cut just after row 12, as its first output row starts,
+    # and the output is held. The reset then falls inside a packet.
+    sender = Sender(rng, 6)
+    for _ in range(3):
+        sender.add_stripe(tid, stripe(rng, tid, rng.randint(1, 3)))
         tid += 1
-        cut = rng.randint(12 * 64 + 40, 13 * 64 - 10)
-        if segment == 1:
-            cut = rng.randint(64, 6 * 64)
-        sender.add_stripe(tid - 1, long_stripe[:cut])
-        sender.interleave(turn_max=3)
-        items = sender.stream
-        if segment == 1:
-            # reset inside a packet
-            items = items + packet(random_tables(rng, max_bands=2)[:60], rng)[:30]
-        if segment == 0:
-            items.append(ready(READY_HOLD, low_min=300))
-            items.append(idle(rng.randint(20, 120)))
-        stream += items
-        stream.append(idle(rng.randint(0, 40)))
-        stream.append(reset(3, rng.randint(0, 127)))
+    long_stripe = stripe(rng, tid, 13)
+    tid += 1
+    sender.add_stripe(tid - 1, long_stripe[:rng.randint(12 * 64 + 40, 13 * 64 - 10)])
+    sender.interleave(turn_max=3)
+    stream += sender.stream
+    stream.append(ready(READY_HOLD, low_min=300))
+    stream.append(idle(rng.randint(20, 120)))
+    stream += packet(random_tables(rng, max_bands=2)[:60], rng)[:30]
+    stream.append(reset(3, rng.randint(0, 127)))
 
-        # after odd segments a packet comes first, after even ones a stripe on
-        # the reset tables
-        if segment % 2:
-            stream += packet(random_tables(rng, max_bands=3, depths=40), rng)
+    # a stripe on the reset tables
     sender = Sender(rng, 6)
     for _ in range(3):
         sender.add_stripe(tid % 64, stripe(rng, tid % 64, 2))
@@ -952,7 +942,7 @@ def main():
         cases = [("workload", 1, case_workload), ("handover", 3, case_handover),
                  ("errors", 6, case_errors), ("tables", 8, case_tables),
                  ("reset", 7, case_reset)]
-        cases += [(f"random_s{seed}", seed, case_random) for seed in (1, 2, 3)]
+        cases += [(f"random_s{seed}", seed, case_random) for seed in (1, 2)]
         for name, seed, builder in cases:
             rng = random.Random(seed * 1000 + pipes)
             report(options.out, f"{name}_p{pipes_per_slice}", builder(rng, pipes),

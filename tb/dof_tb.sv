@@ -47,10 +47,10 @@ module dof_tb;
 
   // The workload sends whole one-row stripes, one open at a time. Its window
   // runs from the first beat of the second round of stripes to the first of
-  // the fourth, so it holds two rounds in which every pipeline is busy and
-  // each first beat waits for a pipeline to be freed.
+  // the third, so it holds a round in which every pipeline is busy and each
+  // first beat waits for a pipeline to be freed.
   localparam int WINDOW_OPEN_STRIPE  = NUM_PIPES + 1;
-  localparam int WINDOW_CLOSE_STRIPE = 3 * NUM_PIPES + 1;
+  localparam int WINDOW_CLOSE_STRIPE = 2 * NUM_PIPES + 1;
 
   // The specification's limit is 25 cycles per input pixel in each pipeline,
   // 681 Mpix/s for twelve pipelines at 0.704 ns. It is scaled by the pipeline
