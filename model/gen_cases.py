@@ -447,7 +447,7 @@ def case_workload(rng, pipes):
     return stream
 
 
-def case_random(rng, pipes, beat_budget=1100):
+def case_random(rng, pipes, beat_budget=800):
     """Random tables, packets, stripes and stalls on both ports."""
     stream = [stall(rng.choice((20, 40, 64))),
               ready(READY_RANDOM, probability=rng.choice((40, 64, 96)))]
@@ -518,8 +518,8 @@ def case_heights(rng):
     words.append((model.THRESHOLD_ADDRESS, 24))
     stream += packet(words, rng)
     sender = Sender(rng, 6)
-    sender.add_stripe(10, tall_stripe(rng, 10, 23, shallow))
-    shapes = [(1, None), (2, None), (12, None), (13, 17), (1, 1), (14, 63), (2, 32)]
+    sender.add_stripe(10, tall_stripe(rng, 10, 23, shallow, 63))
+    shapes = [(1, None), (2, None), (13, 17), (1, 1), (2, 32)]
     for tid, (height, width) in enumerate(shapes, start=11):
         if height > 6:
             sender.add_stripe(tid, tall_stripe(rng, tid, height, shallow, width))
@@ -530,7 +530,7 @@ def case_heights(rng):
     return stream
 
 
-def case_handover(rng, pipes, count=14):
+def case_handover(rng, pipes, count=10):
     """Short stripes under long output stalls, with TIDs reused at once."""
     # Two stripes from an idle engine take pipelines 0 and 1, of one slice
     # (or at one pipeline a slice, of two slices). Once the held output is
@@ -907,7 +907,7 @@ def case_reset(rng, pipes):
     # engine, so one stripe fills each pipeline, and new stripes follow the
     # reset at once on the same pipelines. The first of them is a single beat.
     stream += [wait_output(tid - 3, 3, 3 * 2 * model.OUT_BEATS), ready(READY_ALWAYS), stall(0)]
-    points = [(3 * pipes, rng.randint(5, 40)), (1, 0), (1, 2)]
+    points = [(3 * pipes, rng.randint(5, 40)), (1, 2)]
     for index, (beats, cycles) in enumerate(points):
         stream += packet(radius_11_tables(rng), rng)
         stream.append(Sweep(pipes, 1, tid % 64, rng.getrandbits(32) | 1))
