@@ -172,7 +172,9 @@ the first beat of each row, m_axis_tlast the last beat of the stripe, and
 m_axis_tid is the stripe's TID on every beat.
 
 Beats of one stripe leave in order. Beats of different stripes may interleave in
-any order.
+any order, except that the beats of one slice leave in the order in which the
+slice sent them (section 8). The egress holds up to six beats of each slice, four
+in the slice's FIFO and two in its output register.
 
 Pixel value
 -----------
@@ -277,6 +279,10 @@ everywhere with 11 bands, a stripe row costs 128 + 106 x 24 = 2,672 cycles, or
 cycle, 816 Mpix/s at 1.42 GHz, when the sender interleaves as section 5.1 says.
 The limit is 25 cycles per input pixel, 681 Mpix/s at 1.42 GHz.
 
+Before its first output row a pipeline spends write cycles alone. A stripe sent
+alone to an idle pipeline, with s_axis_tvalid high, is therefore taken at one
+beat every 3.5 cycles or faster over its first 64 beats.
+
 Ports of dof_slice
 ==================
 
@@ -315,6 +321,11 @@ scan_mode         in     1           test mode
 scan_in           in     4           scan chain inputs
 scan_out          out    4           scan chain outputs
 ================  =====  ==========  ==================================================
+
+Each pipeline holds up to 4 output beats. When both pipelines of a slice hold an
+output beat and the slice has an output credit, the slice sends them in turns:
+the pipeline that did not send the slice's last beat goes first, and pipeline 0
+goes first after reset.
 
 Input credits: each pipeline's input FIFO holds 4 beats. The top's credit
 counter for each pipeline is zero after reset, and the slice returns 4 credits

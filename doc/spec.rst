@@ -155,7 +155,7 @@ Accumulator        color sums and accepted area, in a one-cycle loop with the
                    band-drop select
 Normalizer         three pipelined dividers
 Output FIFO        pairs two pixels of one line into a beat with the stripe's
-                   TID
+                   TID, and holds 4 beats
 =================  =============================================================
 
 The row sum and the accumulator are one-cycle loops and cannot be pipelined.
