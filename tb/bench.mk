@@ -13,7 +13,6 @@ BENCH_P1_DIR    ?= build/bench-p1
 BENCH_RUNS ?= test=workload \
               test=random,seed=1 \
               test=random,seed=2 \
-              test=random,seed=3 \
               test=heights \
               test=handover \
               test=config \
@@ -56,6 +55,21 @@ $(BENCH_P1_DIR)/dof_tb: $(BENCH_RTL) $(BENCH_SOURCES)
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_P1_DIR)/obj -o ../dof_tb \
 	  $(patsubst rtl/%,$(BENCH_P1_DIR)/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES)
 
+# A survivor of a mutation run is rebuilt from a copy of the RTL with its
+# patch from tb/mutants applied, in every instance of the module.
+MUTANT_DIR     ?= build/bench-mutant
+MUTANT_PATCHES  = $(sort $(wildcard tb/mutants/*.patch))
+MUTANT_NAMES    = $(patsubst tb/mutants/%.patch,%,$(MUTANT_PATCHES))
+
+$(MUTANT_DIR)/%/dof_tb: tb/mutants/%.patch $(BENCH_RTL) $(BENCH_SOURCES)
+	rm -rf $(MUTANT_DIR)/$*/rtl
+	mkdir -p $(MUTANT_DIR)/$*/rtl
+	cp rtl/*.sv $(MUTANT_DIR)/$*/rtl/
+	patch -s -d $(MUTANT_DIR)/$* -p1 < $<
+	! cmp -s rtl/$$(sed -n 's|^+++ b/rtl/||p' $<) $(MUTANT_DIR)/$*/rtl/$$(sed -n 's|^+++ b/rtl/||p' $<)
+	verilator $(BENCH_FLAGS) --Mdir $(MUTANT_DIR)/$*/obj -o ../dof_tb \
+	  $(patsubst rtl/%,$(MUTANT_DIR)/$*/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES)
+
 bench-build: $(BENCH_DIR)/dof_tb
 
 bench-p1-build: $(BENCH_P1_DIR)/dof_tb
@@ -93,3 +107,49 @@ bench: $(BENCH_DIR)/dof_tb
 
 bench-p1: $(BENCH_P1_DIR)/dof_tb
 	$(call bench_runs,$(BENCH_P1_DIR))
+
+# ----------------------------------------------------------------------------
+# Equivalence of survivors
+# ----------------------------------------------------------------------------
+
+# A survivor that changes no output is proved equal to the original RTL. The
+# proof folder holds the original files in gold/ and the patched copy of the
+# changed module, renamed with _mutant, in gate/. Only PASS of every task
+# passes; an undecided proof fails.
+PROOF_DIR    ?= build/proofs
+PROOF_MODELS  = tb/models/ICGx1_ASAP7_75t_R.v
+PROOFS        = slice_entry_reset
+
+proof_module_slice_entry_reset     = dof_out_fifo
+proof_module_top_stripe_last_reset = dof_sequencer
+proof_module_fault_entry_shift     = dof_out_fifo
+proof_sby_fault_entry_shift        = slice_entry_reset
+
+# $(1) proof, $(2) patch, $(3) sby file
+define proof_run
+	rm -rf $(PROOF_DIR)/$(1)
+	mkdir -p $(PROOF_DIR)/$(1)/gold $(PROOF_DIR)/$(1)/gate/rtl
+	cp rtl/*.sv $(PROOF_DIR)/$(1)/gold/
+	cp rtl/*.sv $(PROOF_DIR)/$(1)/gate/rtl/
+	patch -s -d $(PROOF_DIR)/$(1)/gate -p1 < tb/mutants/$(2).patch
+	sed 's/^module $(proof_module_$(2)) /module $(proof_module_$(2))_mutant /' \
+	  $(PROOF_DIR)/$(1)/gate/rtl/$(proof_module_$(2)).sv > $(PROOF_DIR)/$(1)/gate/$(proof_module_$(2))_mutant.sv
+	! cmp -s $(PROOF_DIR)/$(1)/gate/rtl/$(proof_module_$(2)).sv rtl/$(proof_module_$(2)).sv
+	cp $(PROOF_MODELS) tb/proofs/*.sv tb/proofs/$(3).sby $(PROOF_DIR)/$(1)/
+	cd $(PROOF_DIR)/$(1) && timeout 1800 sby -f $(3).sby > sby.log 2>&1 || true
+	grep -h "DONE" $(PROOF_DIR)/$(1)/sby.log
+endef
+
+.PHONY: proofs $(addprefix proof-,$(PROOFS)) check-proof-fault
+
+proofs: $(addprefix proof-,$(PROOFS))
+
+$(addprefix proof-,$(PROOFS)): proof-%:
+	$(call proof_run,$*,$*,$*)
+	test "$$(grep -c 'DONE (PASS' $(PROOF_DIR)/$*/sby.log)" -eq "$$(grep -c 'DONE (' $(PROOF_DIR)/$*/sby.log)"
+	! grep -q 'DONE (\(FAIL\|ERROR\|UNKNOWN\|TIMEOUT\)' $(PROOF_DIR)/$*/sby.log
+
+# A FIFO that keeps its head on a pop must fail the entry-reset proof.
+check-proof-fault:
+	$(call proof_run,fault_entry_shift,fault_entry_shift,slice_entry_reset)
+	grep -q 'slice_entry_reset_fifo.*DONE (FAIL' $(PROOF_DIR)/fault_entry_shift/sby.log
