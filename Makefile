@@ -254,10 +254,24 @@ ci:
 	signoff lock
 	$(MAKE) -j2 ci-function ci-layout
 
+# The function lane's three parts share nothing, so they run side by side:
+# the top's sign-off checks, the slice's, and the project's own checks with
+# the survivors' proofs.
 ci-function:
+	$(MAKE) -j3 ci-function-top ci-function-slice ci-function-own
+
+.PHONY: ci-function-top ci-function-slice ci-function-own
+
+ci-function-top:
 	signoff run signoff/dof_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-dof_top-function
+
+ci-function-slice:
 	signoff run signoff/dof_slice.toml --only lock,design,bench,coverage --out build/signoff/ci-dof_slice-function
+
+ci-function-own:
 	$(MAKE) xcheck check-xcheck-fault check-cell-drop-fault
+	$(MAKE) -j2 proofs
+	$(MAKE) check-proof-fault
 
 ci-layout:
 	$(MAKE) final-slice
