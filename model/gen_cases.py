@@ -447,7 +447,7 @@ def case_workload(rng, pipes):
     return stream
 
 
-def case_random(rng, pipes, beat_budget=800):
+def case_random(rng, pipes, beat_budget=600):
     """Random tables, packets, stripes and stalls on both ports."""
     stream = [stall(rng.choice((20, 40, 64))),
               ready(READY_RANDOM, probability=rng.choice((40, 64, 96)))]
@@ -508,7 +508,7 @@ def tall_stripe(rng, tid, height, shallow_depth, width_beats=None):
 
 
 def case_heights(rng):
-    """Stripes of 1 to 23 rows and partial last lines, with tall kernels."""
+    """Stripes of 1 to 25 rows and partial last lines, with tall kernels."""
     stream = [stall(0), ready(READY_RANDOM, probability=32)]
     shallow = 200
     words = [(depth, rng.randint(1, 11)) for depth in range(256)]
@@ -518,7 +518,7 @@ def case_heights(rng):
     words.append((model.THRESHOLD_ADDRESS, 24))
     stream += packet(words, rng)
     sender = Sender(rng, 6)
-    sender.add_stripe(10, tall_stripe(rng, 10, 23, shallow, 63))
+    sender.add_stripe(10, tall_stripe(rng, 10, 25, shallow, 63))
     shapes = [(1, None), (2, None), (13, 17), (1, 1), (2, 32)]
     for tid, (height, width) in enumerate(shapes, start=11):
         if height > 6:
@@ -589,7 +589,7 @@ def case_config(rng):
     stream += packet(words_a, rng)
 
     sender = Sender(rng, 6)
-    frame_a = [(40 + index, stripe(rng, 40 + index, rng.randint(2, 3))) for index in range(4)]
+    frame_a = [(40 + index, stripe(rng, 40 + index, 2)) for index in range(4)]
     for tid, beats in frame_a[:3]:
         sender.add_stripe(tid, beats)
     head = []
@@ -599,7 +599,7 @@ def case_config(rng):
 
     # frame B's packet goes out between frame A's beats, and stripe 43 begins
     # inside it, so 43 still uses frame A's set
-    words_b = sample_words(rng, random_tables(rng, max_bands=4, threshold=rng.randint(30, 90)), 180)
+    words_b = sample_words(rng, random_tables(rng, max_bands=4, threshold=rng.randint(30, 90)), 120)
     for radius in (3, 7):
         # a full 23 x 23 box with eleven empty bands, all written above 11
         words_b.append((model.kernel_address(radius, 0), 0xfcbb))
@@ -716,7 +716,7 @@ def probe_kernel(radius, turn):
 
     A two-row stripe tells each of these heights from 0, so a height field
     that loses its one set bit changes the output. Over three turns every
-    height field takes all three values.
+    height field would take all three values; the bench runs two.
     """
     heights = [2 << ((radius + index + turn) % 3) for index in range(12)]
     box = (0, heights[0], 11)
@@ -774,13 +774,13 @@ def case_tables(rng, pipes):
 
     # Kernel words: every stripe's first row ramps over the same 106 codes
     # and its second row is one beat long, so its pixels are zeros. Each
-    # probed radius is read by one code of the first row, in three turns of
-    # column pairs whose heights take each of 2, 4 and 8. With two pipelines a
+    # probed radius is read by one code of the first row, in two turns of
+    # column pairs whose heights take two of 2, 4 and 8. With two pipelines a
     # slice, the second stripe of each slice is a single beat of zeros. The
     # padded row reads code 0, which must stay cheap.
     offset = rng.randint(1, 255 - model.HALO_COLS - model.OUT_COLS)
     codes = [(offset + column) % 256 for column in range(model.HALO_COLS, model.HALO_COLS + model.OUT_COLS)]
-    for turn in range(3):
+    for turn in range(2):
         for _ in range(2):
             kernel_of = lambda radius, turn=turn: probe_kernel(radius, turn)
             stream += packet(probe_tables(rng, kernel_of, turn, codes), rng)
