@@ -507,20 +507,30 @@ def tall_stripe(rng, tid, height, shallow_depth, width_beats=None):
     return scramble_line_marks(beats, rng)
 
 
-def case_heights(rng):
+def case_heights(rng, pipes):
     """Stripes of 1 to 25 rows and partial last lines, with tall kernels."""
     stream = [stall(0), ready(READY_RANDOM, probability=32)]
     shallow = 200
-    words = [(depth, rng.randint(1, 11)) for depth in range(256)]
+    # Three depth codes in four take the one-pixel box, so the tall stripes'
+    # rows stay cheap while a quarter of their pixels reach the clipped edges.
+    words = [(depth, rng.randint(1, 11) if depth % 4 == 0 else 0) for depth in range(256)]
     words[shallow] = (shallow, 0)
     words += tall_kernels()
     words += kernel_words(0, ((0, 0, 0), []), rng, garbage=False)
     words.append((model.THRESHOLD_ADDRESS, 24))
     stream += packet(words, rng)
+    # Pipeline 0 takes a stripe of 25 rows, which wraps both row windows, and
+    # every other pipeline one of 17 rows, which reaches the third macro of
+    # each bank. Short and partial stripes follow.
+    sender = Sender(rng, pipes)
+    sender.add_stripe(0, tall_stripe(rng, 0, 25, shallow, 63))
+    for tid in range(1, pipes):
+        sender.add_stripe(tid, tall_stripe(rng, tid, 17, shallow))
+    sender.interleave(turn_max=4)
+    stream += sender.stream
     sender = Sender(rng, 6)
-    sender.add_stripe(10, tall_stripe(rng, 10, 25, shallow, 63))
     shapes = [(1, None), (2, None), (13, 17), (1, 1), (2, 32)]
-    for tid, (height, width) in enumerate(shapes, start=11):
+    for tid, (height, width) in enumerate(shapes, start=20):
         if height > 6:
             sender.add_stripe(tid, tall_stripe(rng, tid, height, shallow, width))
         else:
@@ -778,15 +788,18 @@ def case_tables(rng, pipes):
     # column pairs whose heights take two of 2, 4 and 8. With two pipelines a
     # slice, the second stripe of each slice is a single beat of zeros. The
     # padded row reads code 0, which must stay cheap.
-    offset = rng.randint(1, 255 - model.HALO_COLS - model.OUT_COLS)
-    codes = [(offset + column) % 256 for column in range(model.HALO_COLS, model.HALO_COLS + model.OUT_COLS)]
+    offset = rng.randint(1, 255 - 2 * model.OUT_COLS - 2 * model.HALO_COLS)
     for turn in range(2):
+        # the second turn's ramp starts where the first's ended
+        offset_turn = (offset + turn * model.OUT_COLS) % 256
+        codes = [(offset_turn + column) % 256
+                 for column in range(model.HALO_COLS, model.HALO_COLS + model.OUT_COLS)]
         for _ in range(2):
             kernel_of = lambda radius, turn=turn: probe_kernel(radius, turn)
             stream += packet(probe_tables(rng, kernel_of, turn, codes), rng)
             for index in range(pipes):
                 if index % 2 == 0 or pipes < 12:
-                    stream += stripe_ramp(rng, tid % 64, offset)
+                    stream += stripe_ramp(rng, tid % 64, offset_turn)
                 else:
                     stream += stripe(rng, tid % 64, 1, width_beats=1)
                 tid += 1
@@ -934,12 +947,13 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     options = parser.parse_args()
-    shared = [("heights", 4, case_heights), ("config", 5, case_config)]
+    shared = [("config", 5, case_config)]
     for name, seed, builder in shared:
         report(options.out, name, builder(random.Random(seed)), 2, seed)
     for pipes_per_slice in (2, 1):
         pipes = model.num_pipes(pipes_per_slice)
         cases = [("workload", 1, case_workload), ("handover", 3, case_handover),
+                 ("heights", 4, case_heights),
                  ("errors", 6, case_errors), ("tables", 8, case_tables),
                  ("reset", 7, case_reset)]
         cases += [(f"random_s{seed}", seed, case_random) for seed in (1, 2)]

@@ -570,9 +570,9 @@ module dof_tb;
     // vectors that depend on the pipeline count come in two versions
     case (test_name)
       "random":                        case_name = $sformatf("random_s%0d_p%0d", seed, PIPES_PER_SLICE);
-      "workload", "handover", "errors", "tables", "reset":
+      "workload", "handover", "errors", "tables", "reset", "heights":
         case_name = $sformatf("%s_p%0d", test_name, PIPES_PER_SLICE);
-      "heights", "config":
+      "config":
         case_name = test_name;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
