@@ -119,6 +119,7 @@ bench-p1: $(BENCH_P1_DIR)/dof_tb
 PROOF_DIR    ?= build/proofs
 PROOF_MODELS  = tb/models/ICGx1_ASAP7_75t_R.v
 PROOFS        = slice_entry_reset
+PROOFS_OPEN   = top_stripe_last_reset
 
 proof_module_slice_entry_reset     = dof_out_fifo
 proof_module_top_stripe_last_reset = dof_sequencer
@@ -140,11 +141,12 @@ define proof_run
 	grep -h "DONE" $(PROOF_DIR)/$(1)/sby.log
 endef
 
-.PHONY: proofs $(addprefix proof-,$(PROOFS)) check-proof-fault
+.PHONY: proofs $(addprefix proof-,$(PROOFS) $(PROOFS_OPEN)) check-proof-fault
 
 proofs: $(addprefix proof-,$(PROOFS))
 
-$(addprefix proof-,$(PROOFS)): proof-%:
+# The proofs in PROOFS_OPEN have not been decided yet and stay out of CI.
+$(addprefix proof-,$(PROOFS) $(PROOFS_OPEN)): proof-%:
 	$(call proof_run,$*,$*,$*)
 	test "$$(grep -c 'DONE (PASS' $(PROOF_DIR)/$*/sby.log)" -eq "$$(grep -c 'DONE (' $(PROOF_DIR)/$*/sby.log)"
 	! grep -q 'DONE (\(FAIL\|ERROR\|UNKNOWN\|TIMEOUT\)' $(PROOF_DIR)/$*/sby.log
