@@ -115,7 +115,7 @@ bench-p1: $(BENCH_P1_DIR)/dof_tb
 # A survivor that changes no output is proved equal to the original RTL. The
 # proof folder holds the original files in gold/ and the patched copy of the
 # changed module, renamed with _mutant, in gate/. Only PASS of every task
-# passes; an undecided proof fails.
+# passes; an undecided proof, or one stopped by the time limit, fails.
 PROOF_DIR    ?= build/proofs
 PROOF_MODELS  = tb/models/ICGx1_ASAP7_75t_R.v
 PROOFS        = slice_entry_reset
@@ -148,6 +148,7 @@ proofs: $(addprefix proof-,$(PROOFS))
 # The proofs in PROOFS_OPEN have not been decided yet and stay out of CI.
 $(addprefix proof-,$(PROOFS) $(PROOFS_OPEN)): proof-%:
 	$(call proof_run,$*,$*,$*)
+	grep -q 'DONE (PASS' $(PROOF_DIR)/$*/sby.log
 	test "$$(grep -c 'DONE (PASS' $(PROOF_DIR)/$*/sby.log)" -eq "$$(grep -c 'DONE (' $(PROOF_DIR)/$*/sby.log)"
 	! grep -q 'DONE (\(FAIL\|ERROR\|UNKNOWN\|TIMEOUT\)' $(PROOF_DIR)/$*/sby.log
 
