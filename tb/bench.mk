@@ -58,8 +58,6 @@ $(BENCH_P1_DIR)/dof_tb: $(BENCH_RTL) $(BENCH_SOURCES)
 # A survivor of a mutation run is rebuilt from a copy of the RTL with its
 # patch from tb/mutants applied, in every instance of the module.
 MUTANT_DIR     ?= build/bench-mutant
-MUTANT_PATCHES  = $(sort $(wildcard tb/mutants/*.patch))
-MUTANT_NAMES    = $(patsubst tb/mutants/%.patch,%,$(MUTANT_PATCHES))
 
 $(MUTANT_DIR)/%/dof_tb: tb/mutants/%.patch $(BENCH_RTL) $(BENCH_SOURCES)
 	rm -rf $(MUTANT_DIR)/$*/rtl
