@@ -763,6 +763,10 @@ def probe_tables(rng, kernel_of, cheap, codes):
     words.extend(kernel_words(cheap, ((0, 0, 0), []), rng, garbage=False))
     chosen = dict(zip(rng.sample(codes, len(probed)), probed))
     words += [(depth, chosen.get(depth, cheap)) for depth in [0] + codes]
+
+    # No band is dropped, so a height that loses a bit changes the area even
+    # where it only takes in the zeros of the padded row.
+    words.append((model.THRESHOLD_ADDRESS, 255))
     rng.shuffle(words)
     return words
 
