@@ -519,15 +519,10 @@ def case_heights(rng, pipes):
     words += kernel_words(0, ((0, 0, 0), []), rng, garbage=False)
     words.append((model.THRESHOLD_ADDRESS, 24))
     stream += packet(words, rng)
-    # Pipeline 0 takes a stripe of 25 rows, which wraps both row windows, and
-    # every other pipeline one of 17 rows, which reaches the third macro of
-    # each bank. Short and partial stripes follow.
-    sender = Sender(rng, pipes)
-    sender.add_stripe(0, tall_stripe(rng, 0, 25, shallow, 63))
-    for tid in range(1, pipes):
-        sender.add_stripe(tid, tall_stripe(rng, tid, 17, shallow))
-    sender.interleave(turn_max=4)
-    stream += sender.stream
+    # Every pipeline takes a stripe of 25 rows, which fills the third macro of
+    # each bank, wraps both row windows and makes the builder wait for the
+    # rows that it overwrites. Short and partial stripes follow.
+    stream.append(Sweep(pipes, 25, 0, rng.getrandbits(32) | 1))
     sender = Sender(rng, 6)
     shapes = [(1, None), (2, None), (13, 17), (1, 1), (2, 32)]
     for tid, (height, width) in enumerate(shapes, start=20):
