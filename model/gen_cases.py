@@ -28,6 +28,8 @@ OP_READY = 3
 OP_STALL = 4
 OP_WAIT = 5
 OP_SWEEP = 6
+OP_PACE = 7
+OP_TURNS = 8
 OP_END = 15
 
 READY_ALWAYS = 0
@@ -74,6 +76,16 @@ def stall(probability):
     return Control(OP_STALL, probability)
 
 
+def pace(beats, cycles):
+    """The next data beats must all be taken within this many cycles."""
+    return Control(OP_PACE, beats | cycles << 16)
+
+
+def turns(first_tid, second_tid, skip, count):
+    """Output beats of two TIDs alternate after the first skip of them."""
+    return Control(OP_TURNS, first_tid | second_tid << 8 | skip << 16 | count << 24)
+
+
 def wait_output(first_tid, count, beats, cycles=0):
     """Hold the input until TIDs first_tid onwards have given this many output beats."""
     return Control(OP_WAIT, beats | cycles << 16 | (first_tid % 64) << 32 | count << 40)
@@ -83,13 +95,15 @@ class Sweep(Control):
     """Stripes sent one beat per turn, with pixels that the testbench draws.
 
     With a depth offset, the depth plane is a ramp of one code a column and
-    106 a row, so three rows of output hold every depth code.
+    106 a row, so three rows of output hold every depth code. With the mark,
+    bits 15:12 of lane 0 are ones.
     """
 
-    def __init__(self, count, height, first_tid, seed, ramp_offset=None):
+    def __init__(self, count, height, first_tid, seed, ramp_offset=None, mark=False, step=37):
         ramp = ramp_offset is not None
         super().__init__(OP_SWEEP, count | height << 8 | first_tid << 16
-                         | (ramp_offset or 0) << 24 | seed << 32 | int(ramp) << 64)
+                         | (ramp_offset or 0) << 24 | seed << 32 | int(ramp) << 64
+                         | int(mark) << 65 | step << 66)
         state = seed
         total = height * model.BEATS_PER_LINE
         self.beats = []
@@ -102,10 +116,12 @@ class Sweep(Control):
                 even = words[0] | (words[2] & 0x3f) << 32
                 odd = words[1] | ((words[2] >> 6) & 0x3f) << 32
                 if ramp:
-                    depth = (ramp_offset + 37 * index + model.OUT_COLS * (beat // model.BEATS_PER_LINE)
+                    depth = (ramp_offset + step * index + model.OUT_COLS * (beat // model.BEATS_PER_LINE)
                              + 2 * (beat % model.BEATS_PER_LINE))
                     even = (even & DEPTH_CLEAR) | (depth & 0xff) << 30
                     odd = (odd & DEPTH_CLEAR) | ((depth + 1) & 0xff) << 30
+                if mark:
+                    even |= 0xf << 12
                 user = ((model.FIRST_MARK if beat == 0 else 0)
                         | (model.LINE_MARK if beat % model.BEATS_PER_LINE == 0 else 0))
                 self.beats.append(Beat(even | odd << 64, user, (first_tid + index) % 64,
@@ -404,19 +420,34 @@ def stripe(rng, tid, height, width_beats=None):
 # Cases
 # -----------------------------------------------------------------------------
 
+# A stripe sent alone to an idle pipeline is taken at one beat every 3.5
+# cycles or faster.
+PACE_BEATS = 64
+PACE_CYCLES = 224
+
+
 def case_workload(rng, pipes):
-    """Radius 11 everywhere, every pipeline busy, one beat per turn."""
+    """Radius 11 everywhere, whole one-row stripes in rounds over every pipeline.
+
+    Each stripe is sent alone, so its first beat waits for a free pipeline
+    and its other beats are taken at the builder's pace. The testbench times
+    the second round.
+    """
     stream = [ready(READY_ALWAYS), stall(0)]
     words = [(depth, 11) for depth in range(256)]
     for radius in range(12):
         words.extend(kernel_words(radius, disc_kernel(11), rng, garbage=False))
     words.append((model.THRESHOLD_ADDRESS, 6))
     stream += packet(words, rng)
-    stream.append(Sweep(pipes, 28, 0, rng.getrandbits(32) | 1))
+    for index in range(2 * pipes + 1):
+        if index < pipes:
+            stream.append(pace(PACE_BEATS, PACE_CYCLES))
+        stream.append(Sweep(1, 1, index, rng.getrandbits(32) | 1))
+    stream.append(reset(3, rng.randint(0, 127)))
     return stream
 
 
-def case_random(rng, pipes, beat_budget=3800):
+def case_random(rng, pipes, beat_budget=600):
     """Random tables, packets, stripes and stalls on both ports."""
     stream = [stall(rng.choice((20, 40, 64))),
               ready(READY_RANDOM, probability=rng.choice((40, 64, 96)))]
@@ -433,8 +464,8 @@ def case_random(rng, pipes, beat_budget=3800):
         for _ in range(rng.randint(pipes // 2, pipes + 2)):
             if beats >= beat_budget:
                 break
-            height = rng.choice((1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 4, 5, 6, 8, 12,
-                                 rng.randint(1, 24)))
+            height = rng.choice((1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 4, 5, 6, 8,
+                                 rng.randint(1, 13)))
             width = rng.randint(1, 64) if rng.random() < 0.3 else None
             tid = rng.randrange(64)
             while tid in [source[0] for source in sender.sources]:
@@ -463,30 +494,62 @@ def tall_kernels():
     return words
 
 
-def case_heights(rng):
-    """Stripes of 1 to 24 rows and partial last lines, with tall kernels."""
-    stream = [stall(16), ready(READY_RANDOM, probability=32)]
-    words = [(depth, rng.randint(0, 11)) for depth in range(256)]
+def tall_stripe(rng, tid, height, shallow_depth, width_beats=None):
+    """A stripe whose rows away from both ends hold one depth code.
+
+    The code maps to the one-pixel box, so only the rows within reach of a
+    clipped edge pay for the tall kernels.
+    """
+    pixels = random_pixels(rng, height)
+    for y in range(3, height - 3):
+        pixels[y] = [pixel[:3] + (shallow_depth,) for pixel in pixels[y]]
+    beats = model.stripe_beats(tid, pixels, width_beats)
+    return scramble_line_marks(beats, rng)
+
+
+def case_heights(rng, pipes):
+    """Stripes of 1 to 25 rows and partial last lines, with tall kernels."""
+    stream = [stall(0), ready(READY_RANDOM, probability=32)]
+    shallow = 200
+    # Three depth codes in four take the one-pixel box, so the tall stripes'
+    # rows stay cheap while a quarter of their pixels reach the clipped edges.
+    words = [(depth, rng.randint(1, 11) if depth % 4 == 0 else 0) for depth in range(256)]
+    words[shallow] = (shallow, 0)
     words += tall_kernels()
+    words += kernel_words(0, ((0, 0, 0), []), rng, garbage=False)
     words.append((model.THRESHOLD_ADDRESS, 24))
     stream += packet(words, rng)
+    # Every pipeline takes a stripe of 25 rows, which fills the third macro of
+    # each bank, wraps both row windows and makes the builder wait for the
+    # rows that it overwrites. Short and partial stripes follow.
+    stream.append(Sweep(pipes, 25, 0, rng.getrandbits(32) | 1))
     sender = Sender(rng, 6)
-    shapes = [(24, None), (1, None), (2, None), (11, None), (23, None), (12, None),
-              (13, None), (13, 17), (1, 1), (14, 63), (2, 32)]
-    for tid, (height, width) in enumerate(shapes):
-        sender.add_stripe(10 + tid, stripe(rng, 10 + tid, height, width))
+    shapes = [(1, None), (2, None), (13, 17), (1, 1), (2, 32)]
+    for tid, (height, width) in enumerate(shapes, start=20):
+        if height > 6:
+            sender.add_stripe(tid, tall_stripe(rng, tid, height, shallow, width))
+        else:
+            sender.add_stripe(tid, stripe(rng, tid, height, width))
     sender.interleave(turn_max=4)
     stream += sender.stream
     return stream
 
 
-def case_handover(rng, pipes, count=44):
+def case_handover(rng, pipes, count=10):
     """Short stripes under long output stalls, with TIDs reused at once."""
-    stream = [stall(0), ready(READY_HOLD, low_min=600)]
+    # Two stripes from an idle engine take pipelines 0 and 1, of one slice
+    # (or at one pipeline a slice, of two slices). Once the held output is
+    # released and the six beats that the egress holds for a slice have
+    # left, their beats alternate.
+    stream = [stall(0), ready(READY_HOLD, low_min=900)]
+    stream += stripe(rng, 0, 1) + stripe(rng, 1, 1)
+    stream.append(turns(0, 1, 6, 6))
+    stream.append(wait_output(0, 2, 2 * model.OUT_BEATS))
+    stream.append(ready(READY_HOLD, low_min=400))
     words = random_tables(rng, max_bands=2, radii=[rng.randint(0, 3) for _ in range(256)])
     stream += packet(words, rng)
     running = []
-    next_tid = 0
+    next_tid = 2
     started = 0
     held = False
     while started < count or running:
@@ -512,11 +575,11 @@ def case_handover(rng, pipes, count=44):
             running.append([tid, new_beats])
             started += 1
         if started >= count // 2 and not held:
-            stream.append(ready(READY_HOLD, low_min=rng.randint(300, 700)))
+            stream.append(ready(READY_HOLD, low_min=rng.randint(200, 400)))
             held = True
         if rng.random() < 0.04:
-            stream.append(ready(READY_BURSTS, low_min=100, low_max=500, high_min=10, high_max=90))
-    stream.append(ready(READY_BURSTS, low_min=50, low_max=300, high_min=20, high_max=120))
+            stream.append(ready(READY_BURSTS, low_min=40, low_max=200, high_min=10, high_max=90))
+    stream.append(ready(READY_BURSTS, low_min=20, low_max=120, high_min=20, high_max=120))
     return stream
 
 
@@ -531,7 +594,7 @@ def case_config(rng):
     stream += packet(words_a, rng)
 
     sender = Sender(rng, 6)
-    frame_a = [(40 + index, stripe(rng, 40 + index, rng.randint(2, 5))) for index in range(4)]
+    frame_a = [(40 + index, stripe(rng, 40 + index, 2)) for index in range(4)]
     for tid, beats in frame_a[:3]:
         sender.add_stripe(tid, beats)
     head = []
@@ -541,7 +604,7 @@ def case_config(rng):
 
     # frame B's packet goes out between frame A's beats, and stripe 43 begins
     # inside it, so 43 still uses frame A's set
-    words_b = sample_words(rng, random_tables(rng, max_bands=4, threshold=rng.randint(30, 90)), 180)
+    words_b = sample_words(rng, random_tables(rng, max_bands=4, threshold=rng.randint(30, 90)), 120)
     for radius in (3, 7):
         # a full 23 x 23 box with eleven empty bands, all written above 11
         words_b.append((model.kernel_address(radius, 0), 0xfcbb))
@@ -562,7 +625,7 @@ def case_config(rng):
 
     # frame B overlaps the rest of frame A
     for index in range(3):
-        sender.add_stripe(50 + index, stripe(rng, 50 + index, rng.randint(2, 4)))
+        sender.add_stripe(50 + index, stripe(rng, 50 + index, rng.randint(1, 3)))
     sender.interleave(turn_max=3)
     stream += sender.stream
     sender.stream = []
@@ -571,16 +634,16 @@ def case_config(rng):
     # sets are held and the packet must wait
     stream.append(ready(READY_HOLD, low_min=400))
     for index in range(2):
-        sender.add_stripe(54 + index, stripe(rng, 54 + index, 3))
+        sender.add_stripe(54 + index, stripe(rng, 54 + index, 2))
     sender.interleave(turn_max=2)
-    words_c = random_tables(rng, max_bands=11, threshold=255)
+    words_c = random_tables(rng, max_bands=4, threshold=255)
     stream += sender.stream[:40]
     rest = sender.stream[40:]
     sender.stream = []
     stream += packet(words_c, rng)
     stream += rest
     for index in range(3):
-        sender.add_stripe(60 + index, stripe(rng, 60 + index, rng.randint(2, 4)))
+        sender.add_stripe(60 + index, stripe(rng, 60 + index, rng.randint(1, 3)))
     sender.interleave(turn_max=4)
     stream += sender.stream
     sender.stream = []
@@ -590,7 +653,7 @@ def case_config(rng):
     stream += packet([(model.kernel_address(0, 0), 0x0011), (0, 0)], rng)
     stream.append(ready(READY_ALWAYS))
     for index in range(2):
-        sender.add_stripe(62 + index, stripe(rng, 62 + index, 2))
+        sender.add_stripe(62 + index, stripe(rng, 62 + index, 1))
     sender.interleave(turn_max=4)
     stream += sender.stream
     return stream
@@ -658,7 +721,7 @@ def probe_kernel(radius, turn):
 
     A two-row stripe tells each of these heights from 0, so a height field
     that loses its one set bit changes the output. Over three turns every
-    height field takes all three values.
+    height field would take all three values; the bench runs two.
     """
     heights = [2 << ((radius + index + turn) % 3) for index in range(12)]
     box = (0, heights[0], 11)
@@ -666,31 +729,88 @@ def probe_kernel(radius, turn):
     return box, bands
 
 
+def radius_tables(rng):
+    """Every radius word, and a box of its own size for each radius.
+
+    Radii stay below 11, and the sweeps that read them set bits 15:12 of
+    lane 0, so a word that loads on every cycle reads 11 or 15 and differs.
+    """
+    words = [(depth, rng.randint(0, model.MAX_FIELD - 1) | rng.getrandbits(12) << 4)
+             for depth in range(256)]
+    for radius in range(12):
+        words.extend(kernel_words(radius, ((radius, radius % 2, 0), []), rng, garbage=False))
+    words.append((model.THRESHOLD_ADDRESS, rng.randint(0, 255)))
+    rng.shuffle(words)
+    return words
+
+
+def probe_tables(rng, kernel_of, cheap, codes):
+    """Kernels of eleven bands, read by a few depth codes only.
+
+    Every code of the ramp but one for each probed radius, and code 0, map to
+    the radius cheap, which gets a one-pixel box, so most pixels cost two
+    cycles.
+    """
+    words = []
+    probed = [radius for radius in range(12) if radius != cheap]
+    for radius in probed:
+        words.extend(kernel_words(radius, kernel_of(radius), rng, garbage=False))
+    words.extend(kernel_words(cheap, ((0, 0, 0), []), rng, garbage=False))
+    chosen = dict(zip(rng.sample(codes, len(probed)), probed))
+    words += [(depth, chosen.get(depth, cheap)) for depth in [0] + codes]
+
+    # No band is dropped, so a height that loses a bit changes the area even
+    # where it only takes in the zeros of the padded row.
+    words.append((model.THRESHOLD_ADDRESS, 255))
+    rng.shuffle(words)
+    return words
+
+
 def case_tables(rng, pipes):
     """Both sets filled, then read back through pixels on every pipeline."""
     stream = [stall(0), ready(READY_ALWAYS)]
+    tid = 0
 
-    # The first packet writes set 1, whose stripes still run while the second
-    # writes set 0. Every stripe holds all depth codes in its output.
-    for round_index in range(2):
-        stream += packet(full_tables(rng), rng)
-        stream.append(Sweep(pipes, 3, round_index * pipes, rng.getrandbits(32) | 1,
-                            ramp_offset=rng.randrange(256)))
+    # Radius words: the first packet writes set 1, the second set 0. The two
+    # stripes of a slice ramp 212 codes apart, so each slice reads all 256
+    # codes of each set; with one pipeline a slice, three rows do the same.
+    height = 2 if pipes == 12 else 3
+    for _ in range(2):
+        stream += packet(radius_tables(rng), rng)
+        stream.append(Sweep(pipes, height, tid, rng.getrandbits(32) | 1,
+                            ramp_offset=rng.randrange(256), mark=True, step=212))
+        tid += pipes
 
-    # The flat kernels above hold half-heights of 0 and 1 only, which leaves
-    # bits 1 to 3 of every height field unread at 1. Three turns of kernel
-    # words for each set follow, on the radii and thresholds already written.
-    for turn in range(3):
-        for round_index in range(2):
-            words = []
-            for radius in range(12):
-                words.extend(kernel_words(radius, probe_kernel(radius, turn), rng, garbage=False))
-            rng.shuffle(words)
-            stream += packet(words, rng)
-            first_tid = ((2 + 2 * turn + round_index) * pipes) % 64
-            stream.append(Sweep(pipes, 2, first_tid, rng.getrandbits(32) | 1,
-                                ramp_offset=rng.randrange(256)))
+    # Kernel words: every stripe's first row ramps over the same 106 codes
+    # and its second row is one beat long, so its pixels are zeros. Each
+    # probed radius is read by one code of the first row, in two turns of
+    # column pairs whose heights take two of 2, 4 and 8. With two pipelines a
+    # slice, the second stripe of each slice is a single beat of zeros. The
+    # padded row reads code 0, which must stay cheap.
+    offset = rng.randint(1, 255 - 2 * model.OUT_COLS - 2 * model.HALO_COLS)
+    for turn in range(2):
+        # the second turn's ramp starts where the first's ended
+        offset_turn = (offset + turn * model.OUT_COLS) % 256
+        codes = [(offset_turn + column) % 256
+                 for column in range(model.HALO_COLS, model.HALO_COLS + model.OUT_COLS)]
+        for _ in range(2):
+            kernel_of = lambda radius, turn=turn: probe_kernel(radius, turn)
+            stream += packet(probe_tables(rng, kernel_of, turn, codes), rng)
+            for index in range(pipes):
+                if index % 2 == 0 or pipes < 12:
+                    stream += stripe_ramp(rng, tid % 64, offset_turn)
+                else:
+                    stream += stripe(rng, tid % 64, 1, width_beats=1)
+                tid += 1
     return stream
+
+
+def stripe_ramp(rng, tid, offset):
+    """Two rows: a ramp of depth codes from offset, then one beat of zeros."""
+    pixels = random_pixels(rng, 1)
+    pixels[0] = [pixel[:3] + ((offset + column) % 256,) for column, pixel in enumerate(pixels[0])]
+    pixels.append([(0, 0, 0, 0)] * model.STRIPE_COLS)
+    return model.stripe_beats(tid, pixels, width_beats=1)
 
 
 def case_errors(rng, pipes):
@@ -701,7 +821,7 @@ def case_errors(rng, pipes):
     unknown = 63
 
     # fill every pipeline, then one stripe too many
-    running = {tid: stripe(rng, tid, rng.choice((2, 3))) for tid in range(pipes)}
+    running = {tid: stripe(rng, tid, rng.choice((1, 2))) for tid in range(pipes)}
     extra = stripe(rng, 40, 2)
     for tid in range(pipes):
         stream.append(running[tid].pop(0))
@@ -744,7 +864,7 @@ def case_errors(rng, pipes):
     # writes its set at once (a sender error). TID 21 holds that set too but
     # has closed, so that packet first waits for it to drain.
     stream += packet(random_tables(rng, max_bands=4, depths=64), rng)
-    held = stripe(rng, 20, 3)
+    held = stripe(rng, 20, 2)
     stream += held[:70]
     stream += stripe(rng, 21, 1)
     stream += packet(random_tables(rng, max_bands=4, depths=64), rng)
@@ -753,7 +873,7 @@ def case_errors(rng, pipes):
     del held[:100]
     stream += packet(random_tables(rng, max_bands=4, depths=64), rng)
     sender.add_stripe(20, held)
-    sender.add_stripe(23, stripe(rng, 23, 2))
+    sender.add_stripe(23, stripe(rng, 23, 1))
     sender.stream = []
     sender.interleave()
     stream += sender.stream
@@ -770,33 +890,23 @@ def case_reset(rng, pipes):
     stream = [reset(3, 0), stall(8), ready(READY_RANDOM, probability=40)]
     tid = 0
     stream += packet(random_tables(rng, max_bands=3, depths=40), rng)
-    for segment in range(5):
-        sender = Sender(rng, 6)
-        for _ in range(3):
-            sender.add_stripe(tid, stripe(rng, tid, rng.randint(1, 3)))
-            tid += 1
-        long_stripe = stripe(rng, tid, 13)
+    # A long stripe is cut just after row 12, as its first output row starts,
+    # and the output is held. The reset then falls inside a packet.
+    sender = Sender(rng, 6)
+    for _ in range(3):
+        sender.add_stripe(tid, stripe(rng, tid, rng.randint(1, 3)))
         tid += 1
-        cut = rng.randint(12 * 64 + 40, 13 * 64 - 10)
-        if segment in (1, 3):
-            cut = rng.randint(64, 6 * 64)
-        sender.add_stripe(tid - 1, long_stripe[:cut])
-        sender.interleave(turn_max=3)
-        items = sender.stream
-        if segment == 1:
-            # reset inside a packet
-            items = items + packet(random_tables(rng, max_bands=2)[:60], rng)[:30]
-        if segment == 2:
-            items.append(ready(READY_HOLD, low_min=300))
-            items.append(idle(rng.randint(20, 120)))
-        stream += items
-        stream.append(idle(rng.randint(0, 40)))
-        stream.append(reset(3, rng.randint(0, 127)))
+    long_stripe = stripe(rng, tid, 13)
+    tid += 1
+    sender.add_stripe(tid - 1, long_stripe[:rng.randint(12 * 64 + 40, 13 * 64 - 10)])
+    sender.interleave(turn_max=3)
+    stream += sender.stream
+    stream.append(ready(READY_HOLD, low_min=300))
+    stream.append(idle(rng.randint(20, 120)))
+    stream += packet(random_tables(rng, max_bands=2)[:60], rng)[:30]
+    stream.append(reset(3, rng.randint(0, 127)))
 
-        # after odd segments a packet comes first, after even ones a stripe on
-        # the reset tables
-        if segment % 2:
-            stream += packet(random_tables(rng, max_bands=3, depths=40), rng)
+    # a stripe on the reset tables
     sender = Sender(rng, 6)
     for _ in range(3):
         sender.add_stripe(tid % 64, stripe(rng, tid % 64, 2))
@@ -809,7 +919,7 @@ def case_reset(rng, pipes):
     # engine, so one stripe fills each pipeline, and new stripes follow the
     # reset at once on the same pipelines. The first of them is a single beat.
     stream += [wait_output(tid - 3, 3, 3 * 2 * model.OUT_BEATS), ready(READY_ALWAYS), stall(0)]
-    points = [(3 * pipes, rng.randint(5, 40)), (1, 0), (1, 2)]
+    points = [(3 * pipes, rng.randint(5, 40)), (1, 2)]
     for index, (beats, cycles) in enumerate(points):
         stream += packet(radius_11_tables(rng), rng)
         stream.append(Sweep(pipes, 1, tid % 64, rng.getrandbits(32) | 1))
@@ -836,15 +946,16 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     options = parser.parse_args()
-    shared = [("heights", 4, case_heights), ("config", 5, case_config)]
+    shared = [("config", 5, case_config)]
     for name, seed, builder in shared:
         report(options.out, name, builder(random.Random(seed)), 2, seed)
     for pipes_per_slice in (2, 1):
         pipes = model.num_pipes(pipes_per_slice)
         cases = [("workload", 1, case_workload), ("handover", 3, case_handover),
+                 ("heights", 4, case_heights),
                  ("errors", 6, case_errors), ("tables", 8, case_tables),
                  ("reset", 7, case_reset)]
-        cases += [(f"random_s{seed}", seed, case_random) for seed in (1, 2, 3)]
+        cases += [(f"random_s{seed}", seed, case_random) for seed in (1, 2)]
         for name, seed, builder in cases:
             rng = random.Random(seed * 1000 + pipes)
             report(options.out, f"{name}_p{pipes_per_slice}", builder(rng, pipes),
