@@ -183,3 +183,4 @@ b0-equiv-rtl: $(B0_EQUIV_RTL)/in/ref.v $(B0_EQUIV_RTL)/in/netlist.v tools/equiv_
 
 b0-equiv-a0: $(B0_EQUIV_A0)/in/ref.v $(B0_EQUIV_A0)/in/netlist.v tools/equiv_job.yaml
 	$(call equiv_run,$(B0_EQUIV_A0),dof_slice,$(LIB_FILES_SS) $(MACRO_LIB),$(SLICE)/1_synth.stages,0)
+include eco/top.mk

@@ -1,9 +1,9 @@
 # ============================================================================
 # b0_gap.py
-# B0 timing gap of the slice by mode and corner
+# B0 timing gap of a level by mode and corner
 # ============================================================================
 #
-# python3 scripts/b0_gap.py calibrate SUMMARY SLACK_PS
+# python3 scripts/b0_gap.py calibrate SUMMARY SLACK_PS [FIGURE]
 # python3 scripts/b0_gap.py report FOLDER A0_DEF REPORT
 
 import csv
@@ -48,17 +48,15 @@ def read_rows(path):
         return list(csv.DictReader(table, delimiter="\t"))
 
 
-def calibrate(summary, expected):
+def calibrate(summary, expected, label="Worst setup slack, func SS"):
     try:
-        slack = figure(open(summary).read(), "Worst setup slack, func SS")
+        slack = figure(open(summary).read(), label)
     except (OSError, ValueError) as error:
         print(f"B0 CALIBRATION FAIL: {error}")
         return 1
-    if abs(slack - expected) > 1.0:
-        print(f"B0 CALIBRATION FAIL: setup at func SS {slack:+.1f} ps against sign-off's {expected:+.1f} ps")
-        return 1
-    print(f"B0 CALIBRATION PASS: setup at func SS {slack:+.1f} ps against sign-off's {expected:+.1f} ps")
-    return 0
+    verdict = "FAIL" if abs(slack - expected) > 1.0 else "PASS"
+    print(f"B0 CALIBRATION {verdict}: {label} {slack:+.1f} ps against sign-off's {expected:+.1f} ps")
+    return 1 if verdict == "FAIL" else 0
 
 
 def report(folder, def_path, out_path):
@@ -68,7 +66,7 @@ def report(folder, def_path, out_path):
     aims = {}
     try:
         instances = a0_instances(def_path)
-        lines.append(f"B0 timing of the slice at 675 ps in {folder}, sign-off parasitics and constraints")
+        lines.append(f"B0 timing at 675 ps in {folder}, sign-off parasitics and constraints")
         lines.append("")
         lines.append(f"{'Mode':6} {'Corner':6} {'Setup WNS':>10} {'TNS':>10} {'Failing':>8}"
                      f" {'Hold WNS':>10} {'TNS':>10} {'Failing':>8}")
@@ -123,11 +121,11 @@ def report(folder, def_path, out_path):
 
 
 def main(argv):
-    if len(argv) == 4 and argv[1] == "calibrate":
-        return calibrate(argv[2], float(argv[3]))
+    if len(argv) in (4, 5) and argv[1] == "calibrate":
+        return calibrate(argv[2], float(argv[3]), *argv[4:])
     if len(argv) == 5 and argv[1] == "report":
         return report(argv[2], argv[3], argv[4])
-    print("usage: b0_gap.py calibrate SUMMARY SLACK_PS | report FOLDER A0_DEF REPORT")
+    print("usage: b0_gap.py calibrate SUMMARY SLACK_PS [FIGURE] | report FOLDER A0_DEF REPORT")
     return 2
 
 

@@ -1,13 +1,16 @@
 # ============================================================================
 # b0_timing.tcl
-# Routed slice timing on sign-off parasitics, one corner
+# Routed level timing on sign-off parasitics, one corner
 # ============================================================================
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "dof_slice"}]
 foreach name {NETLIST SPEF SDC MACRO_LIB MACRO_LEF} {
-  if {![file readable $::env($name)]} {
-    error "b0 timing: $name ($::env($name)) cannot be read"
+  foreach file $::env($name) {
+    if {![file readable $file]} {
+      error "b0 timing: $name ($file) cannot be read"
+    }
   }
 }
 set out_dir $::env(OUT_DIR)
@@ -17,8 +20,8 @@ file mkdir $out_dir
 # Netlist
 # ----------------------------------------------------------------------------
 
-# The cell views tell the SRAMs apart from registers, which the mean clock
-# arrival of the port budgets leaves out.
+# The cell views tell the SRAMs and slices apart from registers, which the
+# mean clock arrival of the port budgets leaves out.
 foreach lef [concat $::env(LEF_FILES) $::env(MACRO_LEF)] {
   read_lef $lef
 }
@@ -29,7 +32,7 @@ read_verilog $::env(NETLIST)
 
 # A cell without a timing view is linked as an empty box and an undriven net
 # reads as a constant, so paths would vanish without a word.
-with_output_to_variable messages {link_design dof_slice}
+with_output_to_variable messages [list link_design $design]
 puts $messages
 foreach line [split $messages "\n"] {
   if {[regexp {STA-0198\].*: (\S+) is neither} $line -> master]
@@ -83,13 +86,13 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set driver [get_pins -quiet $name]
-  if {[llength $driver] == 0} {
-    set driver [get_ports -quiet $name]
-  }
-  if {[llength $driver] != 1} {
+  if {[llength $driver] == 1} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
     error "b0 timing: unannotated driver $name not found in the design"
   }
-  set net [get_nets -quiet -of_objects $driver]
   if {[llength $net] == 0} {
     continue
   }
@@ -110,15 +113,18 @@ if {[llength $bare] > 0 || $partial > 0} {
 # Path kinds
 # ----------------------------------------------------------------------------
 
-# Start or end of a path: port, SRAM or register
+# Start or end of a path: port, SRAM, slice or register
 proc point_kind {pin side} {
   if {[llength [get_ports -quiet [get_full_name $pin]]] > 0
       && [llength [get_pins -quiet [get_full_name $pin]]] == 0} {
     return [expr {$side eq "start" ? "input" : "output"}]
   }
-  set instance [get_cells -of_objects $pin]
-  if {[string match "fakeram*" [get_property $instance ref_name]]} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match "fakeram*" $master]} {
     return sram
+  }
+  if {$master eq "dof_slice"} {
+    return slice
   }
   return register
 }
@@ -133,7 +139,7 @@ proc unit_of {name} {
     }
   }
   if {[llength $units] == 0} {
-    return slice
+    return [regsub {^dof_} $::design {}]
   }
   join $units .
 }
@@ -143,7 +149,7 @@ proc unit_of {name} {
 # ----------------------------------------------------------------------------
 
 set summary [open $out_dir/summary.rpt w]
-puts $summary "B0 timing of dof_slice, mode $mode, corner $corner"
+puts $summary "B0 timing of $design, mode $mode, corner $corner"
 puts $summary ""
 puts $summary [format "%-40s %s" "Netlist" $::env(NETLIST)]
 puts $summary [format "%-40s %s" "Parasitics" $::env(SPEF)]
@@ -151,8 +157,9 @@ puts $summary [format "%-40s %s" "Constraints" $::env(SDC)]
 puts $summary [format "%-40s %10.1f ps" "Clock period" [get_property [get_clocks clk] period]]
 
 # Endpoints under the round's aims are listed with their paths' cells, the
-# failing ones among them.
-source [file join [file dirname [info script]] .. eco settings.tcl]
+# failing ones among them. Each level's round settings give its aims.
+set settings [expr {[info exists ::env(ROUND_SETTINGS)] ? $::env(ROUND_SETTINGS) : "settings.tcl"}]
+source [file join [file dirname [info script]] .. eco $settings]
 set aims [dict create setup $round_setup_margin hold $round_hold_margin]
 
 foreach side {setup hold} {

@@ -1,0 +1,128 @@
+# ============================================================================
+# top.mk
+# B0 timing ECO of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views of the B0 slice
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-views-slice
+
+# The top times each slice by the B0 slice's Liberty, one session a corner
+# on the round's database and SPEF, as the A0 views are written. The round
+# keeps every pin, so the top keeps A0's abstract.
+B0_VIEWS      := $(B0_SLICE)/views
+B0_VIEW_LIBS  := $(addprefix $(B0_VIEWS)/dof_slice_,ss.lib tt.lib ff.lib)
+B0_SLICE_LEF  := $(SLICE)/views/dof_slice.lef
+
+$(B0_VIEW_LIBS): THREADS := $(B0_THREADS)
+
+# $(1) corner, $(2) its file name
+define b0_slice_view
+$(B0_VIEWS)/dof_slice_$(2).lib $(B0_VIEWS)/dof_slice_$(2)_arrival.txt &: $(B0_ROUND)/round.odb $(B0_ROUND)/round.spef \
+                                                                        eco/slice_views.tcl eco/settings.tcl $(SLICE_SDC)
+	@mkdir -p $$(@D)
+	ROUND_DIR=$(B0_ROUND) VIEW_DIR=$$(@D) CORNER=$(1) PERIOD=$(B0_PERIOD) ECO_HOOKS=$(CURDIR)/tools/eco \
+	  $$(PNR_RUN) eco/slice_views.tcl > $$(@D)/views_$(2).log 2>&1 || { tail -n 20 $$(@D)/views_$(2).log; exit 1; }
+endef
+
+$(eval $(call b0_slice_view,SS,ss))
+$(eval $(call b0_slice_view,TT,tt))
+$(eval $(call b0_slice_view,FF,ff))
+
+b0-views-slice: $(B0_VIEW_LIBS)
+
+# ----------------------------------------------------------------------------
+# Timing sessions of the top
+# ----------------------------------------------------------------------------
+
+B0_TOP_SESSIONS := $(B0_SESSIONS)
+
+# As the slice's sessions, with the slices timed by the views in $(7):
+# $(1) output folder, $(2) netlist, $(3) SPEF folder, $(4) mode, $(5) corner,
+# $(6) period of func mode, $(7) slice views folder
+define b0_top_session
+$(1)/$(4)_$(5)/summary.rpt: $(2) $(3)/$(5).spef $(7)/dof_slice_$(call b0_lower,$(5)).lib $(B0_SLICE_LEF) $(B0_TIMING) \
+                            eco/top_settings.tcl constraints/dof_top_$(4).sdc $$(call b0_libs,$(5))
+	@mkdir -p $$(@D)
+	@echo "b0 timing: dof_top $(4) $(5) at $(6) ps on $(2) into $(1)"
+	@DESIGN=dof_top ROUND_SETTINGS=top_settings.tcl MODE=$(4) CORNER=$(5) PERIOD=$(6) NETLIST=$(2) \
+	SPEF=$(3)/$(5).spef SDC=constraints/dof_top_$(4).sdc LIB_FILES="$$(call b0_libs,$(5))" \
+	MACRO_LIB="$$(MACRO_LIB) $(7)/dof_slice_$(call b0_lower,$(5)).lib" MACRO_LEF="$$(MACRO_LEF) $(B0_SLICE_LEF)" \
+	SLICE_LEF=$(B0_SLICE_LEF) OUT_DIR=$$(@D) timeout $$(B0_TIMEOUT) $$(B0_TIMER) $$(B0_TIMING) \
+	  > $$(@D)/session.log 2>&1 || { tail -n 20 $$(@D)/session.log; exit 1; }
+endef
+
+b0_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+
+# $(1) output folder, $(2) netlist, $(3) SPEF folder, $(4) slice views folder
+define b0_top_sessions
+$(foreach session,$(B0_TOP_SESSIONS),$(eval $(call b0_top_session,$(1),$(2),$(3),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(B0_PERIOD),$(4))))
+endef
+
+# ----------------------------------------------------------------------------
+# Gap of the A0 top at 675 ps
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-gap-top b0-calibrate-top
+
+# The gap reads sign-off's own extraction of the A0 top and the B0 slice
+# views. Sessions with the A0 slice views check the timing first, against
+# the slack of A0's sign-off run of the top (record R30): shift SS setup and
+# hold, and func SS setup at 704 ps once that run has timed func mode.
+A0_TOP_SIGNOFF    ?= $(SIGNOFF_OUT)/dof_top
+A0_TOP_PARASITICS := $(A0_TOP_SIGNOFF)/parasitics
+A0_TOP_SETUP_SS   :=
+A0_TOP_SHIFT_SS   := 1299.5
+A0_TOP_SHIFT_HOLD := 25.9
+B0_GAP_TOP        := build/b0-gap-top
+
+$(eval $(call b0_top_sessions,$(B0_GAP_TOP),$(TOP)/6_final.v,$(A0_TOP_PARASITICS),$(B0_VIEWS)))
+$(eval $(call b0_top_session,$(B0_GAP_TOP)/a0,$(TOP)/6_final.v,$(A0_TOP_PARASITICS),func,SS,704,$(SLICE)/views))
+$(eval $(call b0_top_session,$(B0_GAP_TOP)/a0,$(TOP)/6_final.v,$(A0_TOP_PARASITICS),shift,SS,704,$(SLICE)/views))
+
+b0-calibrate-top: $(B0_GAP_TOP)/a0/func_SS/summary.rpt $(B0_GAP_TOP)/a0/shift_SS/summary.rpt
+	@test -n "$(A0_TOP_SETUP_SS)" || { echo "B0 CALIBRATION FAIL: no func SS slack of A0's sign-off run"; exit 1; }
+	python3 scripts/b0_gap.py calibrate $(B0_GAP_TOP)/a0/func_SS/summary.rpt $(A0_TOP_SETUP_SS)
+	python3 scripts/b0_gap.py calibrate $(B0_GAP_TOP)/a0/shift_SS/summary.rpt $(A0_TOP_SHIFT_SS) \
+	  "Worst setup slack, shift SS"
+	python3 scripts/b0_gap.py calibrate $(B0_GAP_TOP)/a0/shift_SS/summary.rpt $(A0_TOP_SHIFT_HOLD) \
+	  "Worst hold slack, shift SS"
+
+b0-gap-top: b0-calibrate-top $(foreach session,$(B0_TOP_SESSIONS),$(B0_GAP_TOP)/$(session)/summary.rpt)
+	python3 scripts/b0_gap.py report $(B0_GAP_TOP) $(TOP)/6_final.def $(B0_GAP_TOP)/gap.rpt
+
+# ----------------------------------------------------------------------------
+# Round on A0's routed top
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-round-top
+
+B0_TOP          := build/dof_top_b0
+B0_TOP_ROUND    := $(B0_TOP)/round1
+B0_TOP_START_DB ?= $(TOP)/6_final.odb
+B0_TOP_FLOW     := eco/top_round.tcl eco/top_settings.tcl flow/top/settings.tcl flow/top/stages.tcl \
+                   tools/eco/constraints.tcl
+
+$(B0_TOP_ROUND)/round.odb: THREADS := $(B0_THREADS)
+
+$(B0_TOP_ROUND)/round.odb: $(B0_TOP_START_DB) $(A0_TOP_PARASITICS)/SS.spef $(A0_TOP_PARASITICS)/FF.spef \
+                           $(B0_TOP_FLOW) $(TOP_SDC) $(B0_SLICE_LEF) $(B0_VIEWS)/dof_slice_ss.lib \
+                           $(B0_VIEWS)/dof_slice_ff.lib $(call b0_libs,SS) $(call b0_libs,FF)
+	@mkdir -p $(@D)
+	ROUND_DIR=$(@D) START_DB=$< SPEF_DIR=$(A0_TOP_PARASITICS) ECO_HOOKS=$(CURDIR)/tools/eco \
+	TOP_SDC=$(TOP_SDC) SLICE_LEF=$(B0_SLICE_LEF) \
+	SLICE_LIB_SS=$(B0_VIEWS)/dof_slice_ss.lib SLICE_LIB_FF=$(B0_VIEWS)/dof_slice_ff.lib \
+	LIB_FILES_SS="$(call b0_libs,SS)" LIB_FILES_FF="$(call b0_libs,FF)" \
+	  $(PNR_RUN) eco/top_round.tcl 2>&1 | tee $(@D)/round.log
+
+$(addprefix $(B0_TOP_ROUND)/round.,v def spef sdc): $(B0_TOP_ROUND)/round.odb
+	@test -f $@
+
+b0-round-top: $(B0_TOP_ROUND)/round.odb
+
+# The round's GDS, merged with the B0 slice's as the top's own is
+$(B0_TOP_ROUND)/round.gds: $(B0_TOP_ROUND)/round.def flow/top/gds.py $(B0_ROUND)/round.gds $(B0_SLICE_LEF)
+	$(PYTHON_EXE) flow/top/gds.py $< $(B0_SLICE_LEF) $(B0_ROUND)/round.gds $@ dof_top dof_slice \
+	  2>&1 | tee $(B0_TOP_ROUND)/gds.log
