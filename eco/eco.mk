@@ -152,6 +152,7 @@ check-b0-fault:
 	$(call b0_fault,touch,b0_touched.def,3 of 40 instances touched)
 	$(call b0_fault,clock,b0_flop_added.def,1 flops added)
 	$(call b0_fault,clock,b0_sink_moved.def,sinks or drivers of clock net clk_1 changed)
+	$(call b0_fault,clock,b0_tree_swapped.def,clock tree cell clkbuf_1 changed)
 	$(call b0_fault,slvt,b0_slvt.def,SLVT 32.5%)
 	$(call b0_fault,supply,b0_supply.def,supply wiring differs)
 

@@ -126,3 +126,45 @@ b0-round-top: $(B0_TOP_ROUND)/round.odb
 $(B0_TOP_ROUND)/round.gds: $(B0_TOP_ROUND)/round.def flow/top/gds.py $(B0_ROUND)/round.gds $(B0_SLICE_LEF)
 	$(PYTHON_EXE) flow/top/gds.py $< $(B0_SLICE_LEF) $(B0_ROUND)/round.gds $@ dof_top dof_slice \
 	  2>&1 | tee $(B0_TOP_ROUND)/gds.log
+
+# ----------------------------------------------------------------------------
+# Limits of the top's round
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-check-top
+
+b0-check-top: $(TOP)/6_final.def $(B0_TOP_ROUND)/round.def
+	@status=0; \
+	for check in $(B0_CHECKS); do \
+	  $(B0_CHECK) $$check $(TOP)/6_final.def $(B0_TOP_ROUND)/round.def || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence of the top's round
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-equiv-top-rtl b0-equiv-top-a0
+
+B0_EQUIV_TOP_RTL := build/b0-equiv-top-rtl
+B0_EQUIV_TOP_A0  := build/b0-equiv-top-a0
+
+# The round's netlist, and A0's, without their scan outputs. The slice is a
+# black box, proved at its own level.
+$(B0_EQUIV_TOP_RTL)/in/netlist.v $(B0_EQUIV_TOP_A0)/in/netlist.v: $(B0_TOP_ROUND)/round.v scripts/drop_ports.py
+	mkdir -p $(@D)
+	python3 scripts/drop_ports.py $< $@ --port scan_out
+
+$(B0_EQUIV_TOP_RTL)/in/ref.v: $(TOP_RTL) tools/equiv.mk
+	$(call equiv_reference,$(B0_EQUIV_TOP_RTL),dof_top,$(TOP_RTL),dof_slice,$(LIB_FILES_SS))
+
+$(B0_EQUIV_TOP_A0)/in/ref.v: $(TOP)/6_final.v $(B0_EQUIV_TOP_RTL)/in/ref.v scripts/drop_ports.py
+	mkdir -p $(@D)
+	python3 scripts/drop_ports.py $< $@ --port scan_out
+	cp $(B0_EQUIV_TOP_RTL)/in/ref.v.boxes $@.boxes
+
+b0-equiv-top-rtl: $(B0_EQUIV_TOP_RTL)/in/ref.v $(B0_EQUIV_TOP_RTL)/in/netlist.v tools/equiv_job.yaml
+	$(call equiv_run,$(B0_EQUIV_TOP_RTL),dof_top,$(LIB_FILES_SS),$(TOP)/1_synth.stages,0)
+
+b0-equiv-top-a0: $(B0_EQUIV_TOP_A0)/in/ref.v $(B0_EQUIV_TOP_A0)/in/netlist.v tools/equiv_job.yaml
+	$(call equiv_run,$(B0_EQUIV_TOP_A0),dof_top,$(LIB_FILES_SS),$(TOP)/1_synth.stages,0)

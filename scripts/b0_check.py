@@ -12,7 +12,7 @@ import sys
 
 PHYSICAL = re.compile(r"(FILLER|TAPCELL)")
 FLOP = re.compile(r"(SDF|DFF|DHL|DLL|ICG|ASYNC)")
-SINK = re.compile(r"(SDF|DFF|DHL|DLL|ASYNC|fakeram)")
+SINK = re.compile(r"(SDF|DFF|DHL|DLL|ASYNC|fakeram|dof_slice)")
 TOUCH_SHARE = 0.05
 SLVT_SHARE = 0.32
 
