@@ -696,3 +696,33 @@ signoff:
 # ============================================================================
 
 include eco/eco.mk
+
+# ----------------------------------------------------------------------------
+# B0 at both levels
+# ----------------------------------------------------------------------------
+
+.PHONY: b0 signoff-b0 signoff-slice-b0 signoff-top-b0
+
+# The slice's round, the B0 slice views and the top's round, each built from
+# A0's routed databases, with the GDS, limit checks and equivalence of both
+# rounds
+b0: $(B0_ROUND)/round.gds $(B0_VIEW_LIBS) $(B0_TOP_ROUND)/round.gds
+	@failed=""; \
+	for step in b0-check-slice b0-equiv-rtl b0-equiv-a0 b0-check-top b0-equiv-top-rtl b0-equiv-top-a0; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "b0: failed:$$failed"; exit 1; fi
+
+# Whole runs of each level's B0 configuration, the slice's first, since the
+# top's levels check reads it
+signoff-slice-b0:
+	$(call signoff_level,dof_slice_b0)
+
+signoff-top-b0:
+	$(call signoff_level,dof_top_b0)
+
+signoff-b0:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice-b0 || status=1; \
+	$(MAKE) --no-print-directory signoff-top-b0 || status=1; \
+	exit $$status

@@ -168,3 +168,14 @@ b0-equiv-top-rtl: $(B0_EQUIV_TOP_RTL)/in/ref.v $(B0_EQUIV_TOP_RTL)/in/netlist.v 
 
 b0-equiv-top-a0: $(B0_EQUIV_TOP_A0)/in/ref.v $(B0_EQUIV_TOP_A0)/in/netlist.v tools/equiv_job.yaml
 	$(call equiv_run,$(B0_EQUIV_TOP_A0),dof_top,$(LIB_FILES_SS),$(TOP)/1_synth.stages,0)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the top's round
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-signoff-top
+
+B0_TOP_SIGNOFF := $(SIGNOFF_OUT)/b0-top
+
+b0-signoff-top: $(B0_TOP_ROUND)/round.def $(B0_TOP_ROUND)/round.gds $(B0_VIEW_LIBS)
+	signoff run signoff/dof_top_b0.toml --only slack,electrical,clocks,frozen --out $(B0_TOP_SIGNOFF)
