@@ -778,12 +778,14 @@ rate goal of the sustained workload applies at 2 only.
 B0 timing ECO
 =============
 
-B0 runs the core clock at 675 ps (1.48 GHz) on A0's routed slice. It is made
-by timing ECO rounds on A0's routed database alone, and the RTL, the netlist
-function, the floorplan, macro placement, pins, power grid and clock tree stay
-as A0 has them. A round may resize a cell, change its threshold, or add or
-move a buffer. The functional constraints are read with PERIOD at 675, which
-scales the port budgets of Port budgets. Scan shift stays at 200 MHz.
+B0 runs the core clock at 675 ps (1.48 GHz) on A0's routed slice and top. It
+is made by timing ECO rounds on A0's routed databases alone, and the RTL, the
+netlist function, the floorplan, macro placement, pins, power grid and clock
+tree stay as A0 has them. A round may resize a cell, change its threshold, or
+add or move a buffer. The functional constraints are read with PERIOD at 675,
+which scales the port budgets of Port budgets. Scan shift stays at 200 MHz.
+The slice's round comes first, and the top is timed and repaired with the B0
+slice's views (make b0 builds both levels from A0).
 
 Round
 -----
@@ -798,20 +800,36 @@ cell share one layout. The fill is then laid again and the round writes its
 database, DEF, netlist and SPEF. The aims of the repair are given in the
 following table.
 
-=============================  ==========  ======================================
-Aim                            Value       Reason
-=============================  ==========  ======================================
-Setup slack, func SS           24 ps       A0's setup slack at sign-off
-Hold slack, func SS and FF     2 ps        the margin of A0's own timing ECO
-Moves                          size, Vt,   no pin swap, gate copy, logic
-                               buffer      rebuild or buffer removal
-=============================  ==========  ======================================
+=============================  ==========  ==========  =========================
+Aim                            Slice       Top         Moves
+=============================  ==========  ==========  =========================
+Setup slack, func SS           24 ps       5 ps        size, Vt, buffer
+Hold slack, func SS and FF     2 ps        3 ps        buffer, size
+=============================  ==========  ==========  =========================
+
+No round swaps pins, copies gates, rebuilds logic or removes buffers. The
+slice aims at A0's setup slack at sign-off and at the hold margin of A0's own
+timing ECO. The top's worst setup paths are its input-port paths, whose slack
+the clock latency of their registers sets (see Clocking), so the top aims at
+the setup and hold margins of its own A0 timing ECO. At the top a repair runs
+only where an endpoint lies under its aim, because the hold repair otherwise
+pads endpoints that already meet it. Every cell of the trunk and of the
+clusters below it (clktrunk_*, clkpin_*, clkdelay_*, clkbuf_*) and every clock
+net is kept from the repair by do-not-touch.
+
+The top reads the B0 slice's Liberty at each corner, written from the slice
+round's database and SPEF in one session a corner, from a copy of the slice's
+functional constraints without set_driving_cell and without the false paths
+of the scan ports, as A0's views are written (make b0-views-slice). The slice
+round keeps every pin and the outline, so the top keeps A0's abstract of the
+slice.
 
 Limits
 ------
 
 Each round is held to the limits of the following table against A0's routed
-layout, by the project's own check (make b0-check-slice).
+layout of its level, by the project's own check (make b0-check-slice,
+b0-check-top).
 
 ===========================  =================================================
 Limit                        Rule
@@ -820,21 +838,24 @@ Instances touched            at most 5% of A0's instances, rounded down
 Flops                        none added
 Clock tree                   the same clock nets, with the same drivers and
                              sinks, and every cell on them that is no
-                             register or SRAM keeps its master and place
+                             register, SRAM or slice keeps its master and place
 SLVT share                   at most 32% of the standard cells
 Supply wiring                the SPECIALNETS of the DEF unchanged
 ===========================  =================================================
 
-A0's instances are the standard cells and SRAMs of A0's routed DEF, fill and
-tap cells aside (59,182 at A0). An instance counts as touched when it is
-added, removed, or changed in master (size or threshold), place, orientation
-or placement status, so that a buffer added counts once and a resized cell
-that also moved counts once. Fill and tap cells are never counted. A flop is
-any cell whose master begins with SDF, DFF, DHL, DLL, ICG or ASYNC. The SLVT
+A0's instances are the standard cells, SRAMs and slices of A0's routed DEF,
+fill and tap cells aside (59,182 in the slice and 17,320 at the top, so at
+most 2,959 and 866 touched). An instance counts as touched when it is added,
+removed, or changed in master (size or threshold), place, orientation or
+placement status, so that a buffer added counts once and a resized cell that
+also moved counts once. Fill and tap cells are never counted. A flop is any
+cell whose master begins with SDF, DFF, DHL, DLL, ICG or ASYNC. The SLVT
 share counts the standard cells of the round's DEF, fill and taps aside, whose
 masters end in _ASAP7_75t_SL.
 
-Each round's netlist is proved equal to A0's netlist and to the RTL (make
-b0-equiv-a0, b0-equiv-rtl), and the round is signed off by its own
-configuration, which holds the same limits, times func at 675 ps and compares
-the layout with A0's routed DEF under [frozen].
+Each round's netlist is proved equal to A0's netlist and to the RTL, the top's
+with the slice as a black box (make b0-equiv-a0, b0-equiv-rtl,
+b0-equiv-top-a0, b0-equiv-top-rtl). Each level's round is signed off by its
+own configuration, which holds the same limits, times func at 675 ps and
+compares the layout with A0's routed DEF of that level under [frozen] (make
+signoff-b0).
