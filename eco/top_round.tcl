@@ -89,6 +89,7 @@ if {$setup_worst < $round_setup_margin} {
   repair_timing -setup -setup_margin $round_setup_margin -sequence $round_moves \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
+
 set hold_worst [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF])}]
 if {$hold_worst < $round_hold_margin} {
   repair_timing -hold -hold_margin $round_hold_margin -max_buffer_percent $round_hold_buffers

@@ -11,11 +11,11 @@ source [file join [file dirname [info script]] .. flow top stages.tcl]
 
 set round_corners      {SS FF}
 
-# The top's worst setup paths are the input-port paths, whose slack is set by
-# the clock latency of their registers (records R24 to R29), so no cell change
-# brings A0's setup slack back at 675 ps. The round aims at the margins of
-# A0's own timing ECO on the routed top instead, setup and hold alike.
-set round_setup_margin $eco_setup_margin
+# The top's steps repaired towards 20 ps of setup at the B0 period already,
+# and the round keeps that aim. A0's own setup slack on sign-off's parasitics
+# (43 ps at 704 ps) is out of reach at 675 ps, which takes 29 ps from every
+# register path. Hold keeps the margin of A0's own ECO.
+set round_setup_margin $setup_margin
 set round_hold_margin  $eco_hold_margin
 set round_hold_buffers 1
 set round_moves        {size vt_swap buffer}
