@@ -127,6 +127,22 @@ $(B0_TOP_ROUND)/round.gds: $(B0_TOP_ROUND)/round.def flow/top/gds.py $(B0_ROUND)
 	  2>&1 | tee $(B0_TOP_ROUND)/gds.log
 
 # ----------------------------------------------------------------------------
+# Timing of the top's round
+# ----------------------------------------------------------------------------
+
+.PHONY: b0-timing-top
+
+# On the parasitics that sign-off extracted from the round's layout, which
+# its run of the B0 configuration leaves in its output folder
+B0_TOP_SIGNOFF := $(SIGNOFF_OUT)/b0-top
+B0_TOP_TIMED   := build/b0-timing-top
+
+$(eval $(call b0_top_sessions,$(B0_TOP_TIMED),$(B0_TOP_ROUND)/round.v,$(B0_TOP_SIGNOFF)/parasitics,$(B0_VIEWS)))
+
+b0-timing-top: $(foreach session,$(B0_TOP_SESSIONS),$(B0_TOP_TIMED)/$(session)/summary.rpt)
+	python3 scripts/b0_gap.py report $(B0_TOP_TIMED) $(TOP)/6_final.def $(B0_TOP_TIMED)/timing.rpt
+
+# ----------------------------------------------------------------------------
 # Limits of the top's round
 # ----------------------------------------------------------------------------
 
@@ -173,8 +189,6 @@ b0-equiv-top-a0: $(B0_EQUIV_TOP_A0)/in/ref.v $(B0_EQUIV_TOP_A0)/in/netlist.v too
 # ----------------------------------------------------------------------------
 
 .PHONY: b0-signoff-top
-
-B0_TOP_SIGNOFF := $(SIGNOFF_OUT)/b0-top
 
 b0-signoff-top: $(B0_TOP_ROUND)/round.def $(B0_TOP_ROUND)/round.gds $(B0_VIEW_LIBS)
 	signoff run signoff/dof_top_b0.toml --only slack,electrical,clocks,frozen --out $(B0_TOP_SIGNOFF)

@@ -125,10 +125,10 @@ reason = "scan flops are swapped and chains stitched after placement"
 # Frozen A0 layout
 # ----------------------------------------------------------------------------
 
-# The round starts from A0's routed top and changes no cell where no endpoint
-# lies under its aims, so its fill stands where A0's does and no cell is
-# excepted. A round that adds or resizes cells lays its fill again, and then
-# lists FILLER_* under except with that reason.
+# Round 1 swaps the threshold of one cell, which keeps its site, so its fill
+# stands where A0's does and no cell is excepted. A round that adds or resizes
+# cells lays its fill again, and then lists FILLER_* under except with that
+# reason.
 [frozen]
 start  = "build/dof_top/6_final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
