@@ -68,21 +68,25 @@ endef
 .PHONY: b0-gap-top b0-calibrate-top
 
 # The gap reads sign-off's own extraction of the A0 top and the B0 slice
-# views. Its figures are held first against sign-off's own: shift SS setup
-# and hold of A0's sign-off run (record R30), with the A0 slice views, and
-# func SS setup at 675 ps of the B0 configuration run on the unchanged A0
-# top (record R31).
+# views. Its figures are held first against sign-off's own: func SS setup at
+# 704 ps and shift SS setup and hold of A0's sign-off run (record R30), with
+# the A0 slice views, and func SS setup at 675 ps of the B0 configuration run
+# on the unchanged A0 top (record R31).
 A0_TOP_SIGNOFF    ?= $(SIGNOFF_OUT)/dof_top
 A0_TOP_PARASITICS := $(A0_TOP_SIGNOFF)/parasitics
+A0_TOP_SETUP_SS   := 43.3
 A0_TOP_SHIFT_SS   := 1299.5
 A0_TOP_SHIFT_HOLD := 25.9
 B0_TOP_SETUP_SS   := 20.6
 B0_GAP_TOP        := build/b0-gap-top
 
 $(eval $(call b0_top_sessions,$(B0_GAP_TOP),$(TOP)/6_final.v,$(A0_TOP_PARASITICS),$(B0_VIEWS)))
+$(eval $(call b0_top_session,$(B0_GAP_TOP)/a0,$(TOP)/6_final.v,$(A0_TOP_PARASITICS),func,SS,704,$(SLICE)/views))
 $(eval $(call b0_top_session,$(B0_GAP_TOP)/a0,$(TOP)/6_final.v,$(A0_TOP_PARASITICS),shift,SS,704,$(SLICE)/views))
 
-b0-calibrate-top: $(B0_GAP_TOP)/a0/shift_SS/summary.rpt $(B0_GAP_TOP)/func_SS/summary.rpt
+b0-calibrate-top: $(B0_GAP_TOP)/a0/func_SS/summary.rpt $(B0_GAP_TOP)/a0/shift_SS/summary.rpt \
+                  $(B0_GAP_TOP)/func_SS/summary.rpt
+	python3 scripts/b0_gap.py calibrate $(B0_GAP_TOP)/a0/func_SS/summary.rpt $(A0_TOP_SETUP_SS)
 	python3 scripts/b0_gap.py calibrate $(B0_GAP_TOP)/a0/shift_SS/summary.rpt $(A0_TOP_SHIFT_SS) \
 	  "Worst setup slack, shift SS"
 	python3 scripts/b0_gap.py calibrate $(B0_GAP_TOP)/a0/shift_SS/summary.rpt $(A0_TOP_SHIFT_HOLD) \
