@@ -699,14 +699,14 @@ signoff-slice:
 signoff-top:
 	$(call signoff_level,dof_top)
 
-# Each level to GDS, both whole sign-off runs, then every own check and its
+# Each level to GDS at A0 and B0, every whole sign-off run, then every own check and its
 # damaged-input run, on the routed databases. From a clean checkout every
 # stage is built. In a used tree the input records rebuild what changed.
 # Each step runs in a make of its own, since the top's make file reads the
 # slice's views, and a failed step does not stop the steps after it. The
 # target fails if any step fails.
-SIGNOFF_LAYOUT := final-slice final-top
-SIGNOFF_LEVELS := signoff-slice signoff-top
+SIGNOFF_LAYOUT := final-slice final-top b0
+SIGNOFF_LEVELS := signoff-slice signoff-top signoff-b0
 SIGNOFF_CHECKS := check-route-slice check-flow-slack check-floorplan \
                   flat-timing clock-report equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top \
                   check-floorplan-fault check-flat-fault check-clock-fault check-equiv-fault \
@@ -719,7 +719,7 @@ signoff:
 	  echo "==== signoff step $$step"; \
 	  $(MAKE) --no-print-directory $$step FLAT_TOP=routed || failed="$$failed $$step"; \
 	done; \
-	for design in dof_slice dof_top; do \
+	for design in dof_slice dof_top dof_slice_b0 dof_top_b0; do \
 	  verdict=$$(grep -so '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$$design.log | tail -n 1 || true); \
 	  echo "$$design: $${verdict:-no verdict}"; \
 	done; \
@@ -734,3 +734,33 @@ signoff:
 # ============================================================================
 
 include eco/eco.mk
+
+# ----------------------------------------------------------------------------
+# B0 at both levels
+# ----------------------------------------------------------------------------
+
+.PHONY: b0 signoff-b0 signoff-slice-b0 signoff-top-b0
+
+# The slice's round, the B0 slice views and the top's round, each built from
+# A0's routed databases, with the GDS, limit checks and equivalence of both
+# rounds
+b0: $(B0_ROUND)/round.gds $(B0_VIEW_LIBS) $(B0_TOP_ROUND)/round.gds
+	@failed=""; \
+	for step in b0-check-slice b0-equiv-rtl b0-equiv-a0 b0-check-top b0-equiv-top-rtl b0-equiv-top-a0; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "b0: failed:$$failed"; exit 1; fi
+
+# Whole runs of each level's B0 configuration, the slice's first, since the
+# top's levels check reads it
+signoff-slice-b0:
+	$(call signoff_level,dof_slice_b0)
+
+signoff-top-b0:
+	$(call signoff_level,dof_top_b0)
+
+signoff-b0:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice-b0 || status=1; \
+	$(MAKE) --no-print-directory signoff-top-b0 || status=1; \
+	exit $$status

@@ -152,6 +152,7 @@ check-b0-fault:
 	$(call b0_fault,touch,b0_touched.def,3 of 40 instances touched)
 	$(call b0_fault,clock,b0_flop_added.def,1 flops added)
 	$(call b0_fault,clock,b0_sink_moved.def,sinks or drivers of clock net clk_1 changed)
+	$(call b0_fault,clock,b0_tree_swapped.def,clock tree cell clkbuf_1 changed)
 	$(call b0_fault,slvt,b0_slvt.def,SLVT 32.5%)
 	$(call b0_fault,supply,b0_supply.def,supply wiring differs)
 
@@ -183,3 +184,4 @@ b0-equiv-rtl: $(B0_EQUIV_RTL)/in/ref.v $(B0_EQUIV_RTL)/in/netlist.v tools/equiv_
 
 b0-equiv-a0: $(B0_EQUIV_A0)/in/ref.v $(B0_EQUIV_A0)/in/netlist.v tools/equiv_job.yaml
 	$(call equiv_run,$(B0_EQUIV_A0),dof_slice,$(LIB_FILES_SS) $(MACRO_LIB),$(SLICE)/1_synth.stages,0)
+include eco/top.mk
