@@ -119,6 +119,8 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 | `make flat-timing clock-report` | timing of both levels flat, and insertion delay and skew across them |
 | `make equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top` | the project's own checks |
 | `make pictures pictures-routed` | the layout pictures in doc/images |
+| `make b0`, `make signoff-b0` | the B0 rounds of both levels from the A0 databases, with their limit checks and equivalence, and the B0 sign-off runs |
+| `make cell-drop-top slice-drop-top` | the drop at the top's own cells and of the top's grid at each slice, on the top's sign-off outputs |
 
 The project needs the installed `signoff` command, which is its sign-off, the
 tools named in the tools folder (synthesis, place and route, simulation and
