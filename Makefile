@@ -638,11 +638,18 @@ SIGNOFF_OUT := build/signoff
 # A whole run of one level, in its own folder. The top's levels check reads
 # the slice's run from its default folder, so each keeps its design's name.
 # Only SIGNOFF PASS passes: OPEN exits 0 but leaves the level unsigned.
+# Runs go side by side in make signoff, so each takes SIGNOFF_CORES cores.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, which
+# a release run compares its own with, so a release follows a recorded run.
 # $(1) design
+SIGNOFF_CORES  ?= 5
+SIGNOFF_RECORD ?=
+
 define signoff_level
 	mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log || status=$$?; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1) 2>&1 \
+	  | tee $(SIGNOFF_OUT)/$(1).log || status=$$?; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$(1).log | tail -n 1 || true); \
 	echo "$(1): $${verdict:-no verdict}, exit $$status"; \
 	if [ "$$verdict" = "SIGNOFF OPEN" ]; then \
@@ -650,6 +657,19 @@ define signoff_level
 	fi; \
 	test "$$verdict" = "SIGNOFF PASS"
 endef
+
+# The B0 rounds start from sign-off's own extraction of the A0 layouts. A run
+# of the slack check alone writes it, so the rounds need not wait for the
+# whole runs, which extract the same layouts with the same rules. A failing
+# slack item does not stop the round, whose timing is judged on its own
+# layout; a missing SPEF does.
+A0_SIGNOFF     := $(SIGNOFF_OUT)/a0-slice-slack
+A0_TOP_SIGNOFF := $(SIGNOFF_OUT)/a0-top-slack
+
+$(addprefix $(A0_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) &: $(SLICE)/6_final.gds $(SLICE)/6_final.def
+	signoff run signoff/dof_slice.toml -j 4 --only slack --out $(A0_SIGNOFF) > $(SIGNOFF_OUT)/a0-slice-slack.log 2>&1 || true
+	tail -n 3 $(SIGNOFF_OUT)/a0-slice-slack.log
+	test -s $(A0_SIGNOFF)/parasitics/SS.spef -a -s $(A0_SIGNOFF)/parasitics/FF.spef
 
 # Drop at the top's own cells, from the pin voltages of the top's sign-off
 # run, leaving out the slices, whose drop the next check takes. 1.5% is the
@@ -699,32 +719,89 @@ signoff-slice:
 signoff-top:
 	$(call signoff_level,dof_top)
 
-# Each level to GDS at A0 and B0, every whole sign-off run, then every own check and its
-# damaged-input run, on the routed databases. From a clean checkout every
-# stage is built. In a used tree the input records rebuild what changed.
-# Each step runs in a make of its own, since the top's make file reads the
-# slice's views, and a failed step does not stop the steps after it. The
-# target fails if any step fails.
-SIGNOFF_LAYOUT := final-slice final-top b0
-SIGNOFF_LEVELS := signoff-slice signoff-top signoff-b0
-SIGNOFF_CHECKS := check-route-slice check-flow-slack check-floorplan \
+# Each level to GDS at A0 and B0, every whole sign-off run, then every own
+# check and its damaged-input run, on the routed databases. From a clean
+# checkout every stage is built; in a used tree the input records rebuild what
+# changed. Each step runs in a make of its own, since the top's make file
+# reads the slice's views. Steps that share nothing run side by side
+# (SIGNOFF_JOBS of them), each whole run on SIGNOFF_CORES cores:
+#
+#   final-slice -> signoff-slice ----------------------> signoff-top -> drop-checks
+#               -> final-top -> own-checks                 ^
+#               -> b0-slice -> signoff-slice-b0 ----------------------> signoff-top-b0
+#                           -> b0-top (after final-top) -> b0-checks      ^ (after b0-top)
+#
+# The top's levels check reads the slice's whole run, so each top run waits
+# for its slice's. A failed step stops only the steps that wait for it, and
+# the target fails if any step fails. Each step's log and time stand in
+# build/signoff-steps.
+SIGNOFF_JOBS   ?= 5
+SIGNOFF_STEPS  := build/signoff-steps
+SIGNOFF_CHECKS := check-route-slice check-route-top check-flow-slack check-floorplan \
                   flat-timing clock-report equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top \
                   check-floorplan-fault check-flat-fault check-clock-fault check-equiv-fault \
-                  check-xcheck-fault check-scan-fault cell-drop-top check-cell-drop-fault \
-                  slice-drop-top check-slice-drop-fault
+                  check-xcheck-fault check-scan-fault check-cell-drop-fault check-b0-fault
+SIGNOFF_DROP   := cell-drop-top slice-drop-top check-slice-drop-fault
+SIGNOFF_B0     := b0-check-slice b0-equiv-rtl b0-equiv-a0 b0-check-top b0-equiv-top-rtl b0-equiv-top-a0
+
+.PHONY: own-checks drop-checks b0-checks
+
+# $(1) name, $(2) targets run one after another, each to its end
+define signoff_chain
+$(1):
+	@failed=""; \
+	for step in $(2); do \
+	  echo "==== $(1): $$$$step"; \
+	  $$(MAKE) --no-print-directory $$$$step FLAT_TOP=routed || failed="$$$$failed $$$$step"; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "$(1): failed:$$$$failed"; exit 1; fi
+endef
+
+$(eval $(call signoff_chain,own-checks,$(SIGNOFF_CHECKS)))
+$(eval $(call signoff_chain,drop-checks,$(SIGNOFF_DROP)))
+$(eval $(call signoff_chain,b0-checks,$(SIGNOFF_B0)))
+
+# $(1) step, $(2) steps it waits for
+define signoff_step
+$(SIGNOFF_STEPS)/$(1): $(addprefix $(SIGNOFF_STEPS)/,$(2))
+	@echo "==== signoff step $(1) started at $$$$(date -u +%H:%M:%S)"
+	@start=$$$$(date +%s); \
+	if $$(MAKE) -j1 --no-print-directory $(1) FLAT_TOP=routed > $$@.log 2>&1; then \
+	  echo "==== signoff step $(1) passed in $$$$(( $$$$(date +%s) - start )) s"; touch $$@; \
+	else \
+	  echo "==== signoff step $(1) FAILED after $$$$(( $$$$(date +%s) - start )) s (log $$@.log):"; \
+	  tail -n 15 $$@.log; exit 1; \
+	fi
+endef
+
+$(eval $(call signoff_step,final-slice,))
+$(eval $(call signoff_step,final-top,final-slice))
+$(eval $(call signoff_step,signoff-slice,final-slice))
+$(eval $(call signoff_step,b0-slice,final-slice))
+$(eval $(call signoff_step,signoff-slice-b0,b0-slice))
+$(eval $(call signoff_step,b0-top,final-top b0-slice))
+$(eval $(call signoff_step,b0-checks,b0-top))
+$(eval $(call signoff_step,own-checks,final-top))
+$(eval $(call signoff_step,signoff-top,final-top signoff-slice))
+$(eval $(call signoff_step,signoff-top-b0,b0-top signoff-slice-b0))
+$(eval $(call signoff_step,drop-checks,signoff-top))
+
+SIGNOFF_ALL := final-slice final-top signoff-slice b0-slice signoff-slice-b0 b0-top b0-checks \
+               own-checks signoff-top signoff-top-b0 drop-checks
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_LAYOUT) $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS); do \
-	  echo "==== signoff step $$step"; \
-	  $(MAKE) --no-print-directory $$step FLAT_TOP=routed || failed="$$failed $$step"; \
-	done; \
+	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix $(SIGNOFF_STEPS)/,$(SIGNOFF_ALL)) || status=1; \
 	for design in dof_slice dof_top dof_slice_b0 dof_top_b0; do \
 	  verdict=$$(grep -so '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$$design.log | tail -n 1 || true); \
 	  echo "$$design: $${verdict:-no verdict}"; \
 	done; \
-	if [ -n "$$failed" ]; then \
-	  echo "signoff: NOT SIGNED OFF, failed:$$failed"; \
+	missing=""; \
+	for step in $(SIGNOFF_ALL); do test -f $(SIGNOFF_STEPS)/$$step || missing="$$missing $$step"; done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 -o -n "$$missing" ]; then \
+	  echo "signoff: NOT SIGNED OFF, failed or not run:$$missing"; \
 	  exit 1; \
 	fi; \
 	echo "signoff: every level SIGNOFF PASS and every own check passed"
@@ -741,18 +818,25 @@ include eco/eco.mk
 
 .PHONY: b0 signoff-b0 signoff-slice-b0 signoff-top-b0
 
+.PHONY: b0-slice b0-top
+
+# The slice's round with its GDS and views, and the top's round with its GDS
+b0-slice: $(B0_ROUND)/round.gds $(B0_VIEW_LIBS)
+
+b0-top: $(B0_TOP_ROUND)/round.gds
+
+$(addprefix $(A0_TOP_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) &: $(TOP)/6_final.gds $(TOP)/6_final.def
+	signoff run signoff/dof_top.toml -j 4 --only slack --out $(A0_TOP_SIGNOFF) > $(SIGNOFF_OUT)/a0-top-slack.log 2>&1 || true
+	tail -n 3 $(SIGNOFF_OUT)/a0-top-slack.log
+	test -s $(A0_TOP_SIGNOFF)/parasitics/SS.spef -a -s $(A0_TOP_SIGNOFF)/parasitics/FF.spef
+
 # The slice's round, the B0 slice views and the top's round, each built from
 # A0's routed databases, with the GDS, limit checks and equivalence of both
 # rounds
-b0: $(B0_ROUND)/round.gds $(B0_VIEW_LIBS) $(B0_TOP_ROUND)/round.gds
-	@failed=""; \
-	for step in b0-check-slice b0-equiv-rtl b0-equiv-a0 b0-check-top b0-equiv-top-rtl b0-equiv-top-a0; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "b0: failed:$$failed"; exit 1; fi
+b0: b0-slice b0-top
+	$(MAKE) --no-print-directory b0-checks
 
-# Whole runs of each level's B0 configuration, the slice's first, since the
-# top's levels check reads it
+# Whole runs of each level's B0 configuration
 signoff-slice-b0:
 	$(call signoff_level,dof_slice_b0)
 

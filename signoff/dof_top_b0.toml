@@ -38,6 +38,12 @@ name      = "clk"
 modes     = ["func"]
 period_ns = 0.675
 
+# B0's own throughput target: at least 710 Mpix/s on the sustained workload
+# at 675 ps. The locked A0 goal of 681 Mpix/s applies as well.
+[[goal]]
+figure = "bench_mpix_per_s"
+min    = 710
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
