@@ -65,10 +65,13 @@ PERIOD       ?=
 
 # A stage's record holds the sha256 of its inputs and settings and is
 # rewritten only when they change, so a stage reruns on new content alone.
+# Makes that run side by side check the same records, so each writes its own
+# scratch copy.
 define record_inputs
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ sha256sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@scratch=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $$scratch; \
+	if cmp -s $$scratch $@; then rm -f $$scratch; else mv -f $$scratch $@; fi
 endef
 
 # ----------------------------------------------------------------------------
