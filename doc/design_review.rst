@@ -230,10 +230,11 @@ routed top of record R29. The findings are listed in the following table.
      - The insertion budget's bound is 239 ps, but its aim reads 240 to
        250 ps, and the derivation covers the input ports only.
      - serious
-     - None yet. The routed top reaches its farthest slice pin at 247.8 ps
-       (SS), and both the input and the output ports meet 675 ps in the
-       flow's timing (+7.2 ps, R29).
-     - top's final report at 675 ps
+     - The specification now gives 239 ps as the bound, covers the outputs,
+       and states that the routed top's 247.8 ps (SS) is 9 ps over it. Both
+       the input and the output ports meet 675 ps in the flow's timing
+       (+7.2 ps, R29) and in sign-off's timing (+20.6 ps, R31).
+     - top's final report at 675 ps, B0 gap (R31)
    * - 23
      - The slice origins snapped up to the 0.192 um grid, which left channels
        of 12.018 and 12.096 um against the requirements' 12 um.
@@ -258,5 +259,7 @@ routed top of record R29. The findings are listed in the following table.
        does not follow from the kit's M6 and M7 resistance and capacitance,
        which give about 82 to 93 ps for 342 um.
      - minor
-     - None yet.
-     - none
+     - The specification gives the wire's delay and transition from the
+       kit's figures, and keeps the rule for its reason, that no buffer can
+       stand over a slice.
+     - specification, section Floorplan

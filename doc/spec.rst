@@ -419,8 +419,16 @@ picosecond of trunk costs an input path about 0.23 ps of setup at SS. With
 the stock tree (409 ps to the slice pins at SS) the input paths missed by
 22 ps at A0 (record R24), and B0 leaves them a further 17 ps less (29 ps of
 period less 12 ps of input budget). The trunk must therefore be at least
-39 / 0.23 = 170 ps shorter, which gives an aim of about 240 to 250 ps at SS
-to the farthest slice pin. The clock report of the tree step and of the
+39 / 0.23 = 170 ps shorter, a bound of 239 ps at SS to the farthest slice
+pin. The output budget counts from the same mean arrival, so a picosecond of
+trunk costs an output path the same 0.10 ps of setup through its launching
+register's derate, and the outputs, which met with the stock tree, set no
+tighter bound. The routed trunk reaches its farthest slice pin at 247.8 ps
+(record R29), 9 ps over the bound, which by the same rates costs the input
+paths about 2 ps. They still meet 675 ps (+7.2 ps in the flow's timing of
+R29, +20.6 ps in sign-off's timing of R31), because the top's repair now
+works on sign-off's timing and no longer pads the input paths' hold, which
+took part of the 22 ps of R24. The clock report of the tree step and of the
 routed top gives the figures at SS and FF (see Runs).
 
 Clock gating uses one wrapper, dof_clock_gate, an integrated clock gate whose test
@@ -667,8 +675,12 @@ Die area                                    533,117 um2
 ==========================================  ==================
 
 
-A bare wire across a slice (about 342 um) takes 540 to 630 ps at SS, and no
-buffer can stand over a slice, so no register-to-register hop may cross a slice.
+A bare wire across a slice (about 342 um) delays a signal by about 93 ps on
+M6 and 82 ps on M7 (0.38 RC of the kit's layer resistance and capacitance),
+and its far end rises in about 220 ps and 194 ps (0.9 RC), before the
+driver's own share. No buffer can stand over a slice, so such a wire could
+not be repaired against slew or coupling, and no register-to-register hop may
+cross a slice.
 Every cross-die stage is placed in a horizontal channel instead, where its wire
 runs straight and can be buffered. The dispatch to the east column and its
 credits pass one relay stage halfway along the channel, and the output of the
