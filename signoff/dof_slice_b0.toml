@@ -27,6 +27,12 @@ name      = "clk"
 modes     = ["func"]
 period_ns = 0.675
 
+# The bench clocks every run at the first clock's A0 period, so the power
+# workload is given B0's period, which its first +period_ns takes over the one
+# added after it.
+[power]
+workload = "test=workload +period_ns=0.675"
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
