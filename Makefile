@@ -583,20 +583,37 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/reports/$(session)/summa
 # Clock insertion and skew across both levels
 # ----------------------------------------------------------------------------
 
+# The slice pins' spread and each slice's register mean against the top's
+# may not exceed the constraints' setup uncertainty, which each level already
+# reserves for skew between two registers, so that a path across a slice edge
+# sees no more skew than one inside a level.
+CLOCK_SKEW_LIMIT := 20
+
 define clock_session
 $(FLAT)/clock_$(1).sha: $(FLAT_INPUTS) scripts/clock_report.tcl constraints/dof_top_func.sdc \
                         constraints/dof_slice_func.sdc FORCE
-	$$(call record_inputs,FLAT_TOP=$$(FLAT_TOP) $$(LIB_FILES_$(2)) $$(MACRO_LIB))
+	$$(call record_inputs,FLAT_TOP=$$(FLAT_TOP) CLOCK_SKEW_LIMIT=$$(CLOCK_SKEW_LIMIT) $$(LIB_FILES_$(2)) $$(MACRO_LIB))
 
 $(FLAT)/reports/clock_$(1)/clock.rpt: $(FLAT)/clock_$(1).sha
-	$$(call flat_env,func,$(2)) OUT_DIR=$$(@D) $$(FLAT_RUN) scripts/clock_report.tcl 2>&1 \
+	$$(call flat_env,func,$(2)) CLOCK_SKEW_LIMIT=$$(CLOCK_SKEW_LIMIT) OUT_DIR=$$(@D) \
+	  $$(FLAT_RUN) scripts/clock_report.tcl 2>&1 \
 	  | tee $(FLAT)/logs/clock_$(1).log
 endef
 
 $(eval $(call clock_session,ss,SS))
 $(eval $(call clock_session,ff,FF))
 
+# $(1) figure key, $(2) corner, $(3) report
+clock_check = python3 scripts/check_flow_slack.py clock_$(1)_$(2) $(3) \
+  "$(if $(filter spread,$(1)),Pin spread,Slice offset) margin, $(subst ss,SS,$(subst ff,FF,$(2)))"
+
 clock-report: $(FLAT)/reports/clock_ss/clock.rpt $(FLAT)/reports/clock_ff/clock.rpt
+	@status=0; \
+	$(call clock_check,spread,ss,$(FLAT)/reports/clock_ss/clock.rpt) || status=1; \
+	$(call clock_check,offset,ss,$(FLAT)/reports/clock_ss/clock.rpt) || status=1; \
+	$(call clock_check,spread,ff,$(FLAT)/reports/clock_ff/clock.rpt) || status=1; \
+	$(call clock_check,offset,ff,$(FLAT)/reports/clock_ff/clock.rpt) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Flat checks on damaged inputs
@@ -619,16 +636,23 @@ check-flat-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl
 
 # Copies of the top netlist and SPEF in which u_slice3's clock pin is tied
 # low must stop the clock report at the first register without a clock.
-check-clock-fault: $(FLAT_INPUTS) scripts/clock_report.tcl scripts/unclock_slice.py
-	rm -rf $(FLAT_FAULT)/clock
+check-clock-fault: $(FLAT_INPUTS) scripts/clock_report.tcl scripts/unclock_slice.py scripts/late_slice_clock.py
+	rm -rf $(FLAT_FAULT)/clock $(FLAT_FAULT)/late_clock
 	mkdir -p $(FLAT_FAULT)
 	python3 scripts/unclock_slice.py $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) u_slice3 \
 	  $(FLAT_FAULT)/dof_top.v $(FLAT_FAULT)/dof_top.spef
 	if $(call flat_env,func,SS) TOP_NETLIST=$(FLAT_FAULT)/dof_top.v TOP_SPEF=$(FLAT_FAULT)/dof_top.spef \
-	     OUT_DIR=$(FLAT_FAULT)/clock $(FLAT_RUN) scripts/clock_report.tcl > $(FLAT_FAULT)/clock.log 2>&1; then \
+	     CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) OUT_DIR=$(FLAT_FAULT)/clock \
+	     $(FLAT_RUN) scripts/clock_report.tcl > $(FLAT_FAULT)/clock.log 2>&1; then \
 	  echo "the clock report passed a slice without a clock"; exit 1; \
 	fi
 	grep -h "no clock arrival at u_slice3/" $(FLAT_FAULT)/clock.log
+	python3 scripts/late_slice_clock.py $(FLAT_TOP_SPEF) u_slice3 1000 $(FLAT_FAULT)/late_clock.spef
+	$(call flat_env,func,SS) TOP_SPEF=$(FLAT_FAULT)/late_clock.spef CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  OUT_DIR=$(FLAT_FAULT)/late_clock $(FLAT_RUN) scripts/clock_report.tcl > $(FLAT_FAULT)/late_clock.log 2>&1
+	! $(call clock_check,spread,ss,$(FLAT_FAULT)/late_clock/clock.rpt) --pending /dev/null \
+	  > $(FLAT_FAULT)/late_clock_check.log
+	grep -h "FLOW CHECK FAIL clock_spread_ss: Pin spread margin, SS -" $(FLAT_FAULT)/late_clock_check.log
 
 # ============================================================================
 # Sign-off

@@ -206,9 +206,11 @@ routed top of record R29. The findings are listed in the following table.
        drivers' nets with their long wires.
      - serious
      - Each tap chain starts with a buffer beside its pin driver. The routed
-       top of record R29 spreads the pins by 9.6 ps at SS and 8.7 ps at FF.
-       No limit on the spread fails the step yet.
-     - clock report of the routed top (R29)
+       top of record R29 spreads the pins by 9.6 ps at SS and 8.7 ps at FF
+       at the pins' drivers, and by 10.4 ps and 9.6 ps in the flat clock
+       report, whose limit of 20 ps now fails make clock-report.
+     - make clock-report, with a fault case (a slice's clock wire made
+       1,000 times as resistive)
    * - 20
      - The middle row's pins lacked the spine's 228 um of wire, which delay
        cells sized at SS stood in for, so the row arrived 10.4 ps (SS) and
@@ -223,8 +225,11 @@ routed top of record R29. The findings are listed in the following table.
        top's mean.
      - serious
      - Findings 19 and 20 bring the largest offset to 15.8 ps at FF in the
-       flat clock report of R29, where the stock tree gave 14.8 ps. No
-       limit is set on the figure.
+       flat clock report of R29, where the stock tree gave 14.8 ps. At SS it
+       is 22.7 ps (u_slice4), over the 20 ps limit that make clock-report
+       now sets, because the top's taps reach 311 ps behind the slice pins
+       against the slices' 325 ps. The miss is listed as pending
+       (clock_offset_ss) and is not fixed.
      - make clock-report, flat timing
    * - 22
      - The insertion budget's bound is 239 ps, but its aim reads 240 to

@@ -552,6 +552,14 @@ clk pin, and at the registers and SRAM clock pins inside each slice. For each
 slice the report also gives the insertion behind its clk pin, its register mean
 against the top's, and the lead of its SRAMs over its registers.
 
+The slice clk pins may spread by at most 20 ps, and each slice's register mean
+may lie at most 20 ps from the top's, at SS and at FF. The limit is the
+constraints' setup uncertainty, which each level already reserves for skew
+between two of its registers, so that a path across a slice edge sees no more
+skew than a path inside one level. The clock report fails a figure over the
+limit unless signoff/pending lists it under clock_spread_CORNER or
+clock_offset_CORNER.
+
 Floorplan
 =========
 

@@ -99,8 +99,10 @@ puts $report ""
 puts $report [format "%-12s %12s %12s %14s %12s" Slice "Pin mean" Insertion "Against top" "SRAM lead"]
 set worst_cross 0.0
 set all_registers {}
+set pin_means {}
 foreach slice $slices {
   set pin_mean      [dict get $figure([list $slice "clock pin"]) mean]
+  lappend pin_means $pin_mean
   set register_mean [dict get $figure([list $slice registers]) mean]
   set sram_mean     [dict get $figure([list $slice "SRAM clock pins"]) mean]
   set cross         [expr {$register_mean - $top_mean}]
@@ -118,6 +120,14 @@ puts $report ""
 puts $report [format "%-48s %9.1f ps" "Mean register arrival, flat, $corner" [dict get $flat mean]]
 puts $report [format "%-48s %9.1f ps" "Register skew, flat, $corner" [dict get $flat skew]]
 puts $report [format "%-48s %9.1f ps" "Largest slice mean against the top, $corner" $worst_cross]
+
+# Margins of the trunk against its limit
+set pin_spread [expr {[tcl::mathfunc::max {*}$pin_means] - [tcl::mathfunc::min {*}$pin_means]}]
+set limit      $::env(CLOCK_SKEW_LIMIT)
+puts $report [format "%-48s %9.1f ps" "Slice clock pin spread, $corner" $pin_spread]
+puts $report [format "%-48s %9.1f ps" "Limit of spread and offset" $limit]
+puts $report [format "%-48s %9.1f ps" "Pin spread margin, $corner" [expr {$limit - $pin_spread}]]
+puts $report [format "%-48s %9.1f ps" "Slice offset margin, $corner" [expr {$limit - abs($worst_cross)}]]
 close $report
 
 # The timer's own skew between registers joined by a path, with CRPR
@@ -127,3 +137,4 @@ report_clock_skew -hold -digits 1 >> $out_dir/skew.rpt
 set report [open $out_dir/clock.rpt]
 puts [read $report]
 close $report
+
