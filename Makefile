@@ -669,13 +669,14 @@ SIGNOFF_OUT := build/signoff
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, which
 # a release run compares its own with, so a release follows a recorded run.
 # $(1) design
-SIGNOFF_CORES  ?= 5
-SIGNOFF_RECORD ?=
+SIGNOFF_CORES   ?= 5
+SIGNOFF_RECORD  ?=
+SIGNOFF_RELEASE ?=
 
 define signoff_level
 	mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1) 2>&1 \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/$(1) 2>&1 \
 	  | tee $(SIGNOFF_OUT)/$(1).log || status=$$?; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$(1).log | tail -n 1 || true); \
 	echo "$(1): $${verdict:-no verdict}, exit $$status"; \
@@ -869,6 +870,19 @@ signoff-slice-b0:
 
 signoff-top-b0:
 	$(call signoff_level,dof_top_b0)
+
+# Release runs of every level with the release bars, each compared with the
+# figures that a recorded run wrote to runs/signoff.csv. The slices go first,
+# side by side, since the tops' levels checks read their runs. The tops then
+# run one after the other, because a whole run of the top needs about 20 GB.
+.PHONY: release
+
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 signoff-slice signoff-slice-b0 SIGNOFF_RELEASE=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_RELEASE=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-top-b0 SIGNOFF_RELEASE=--release || status=1; \
+	exit $$status
 
 signoff-b0:
 	@status=0; \

@@ -1,5 +1,5 @@
 name,figure,value
-dof_slice,bench_mpix_per_s,797.3
+dof_slice,bench_mpix_per_s,743.6
 dof_slice,cell_area_um2,10178.1
 dof_slice,core_area_um2,73961.4
 dof_slice,die_area_um2,73961.4
@@ -7,11 +7,23 @@ dof_slice,excepted_endpoints,8
 dof_slice,exceptions,6
 dof_slice,hold_slack_ns,0.001486
 dof_slice,period_ns,0.704
-dof_slice,power_mw,176.221
+dof_slice,power_mw,170.514
 dof_slice,setup_slack_ns,0.023883
 dof_slice,synth_cells,45986
 dof_slice,timed_endpoints,62508
 dof_slice,wire_length_um,494313
+dof_slice_b0,bench_mpix_per_s,743.6
+dof_slice_b0,cell_area_um2,10178.1
+dof_slice_b0,core_area_um2,73961.4
+dof_slice_b0,die_area_um2,73961.4
+dof_slice_b0,excepted_endpoints,8
+dof_slice_b0,exceptions,6
+dof_slice_b0,hold_slack_ns,0.001486
+dof_slice_b0,period_ns,0.675
+dof_slice_b0,setup_slack_ns,0.016183
+dof_slice_b0,synth_cells,45986
+dof_slice_b0,timed_endpoints,62508
+dof_slice_b0,wire_length_um,494313
 dof_top,bench_mpix_per_s,797.3
 dof_top,cell_area_um2,2702.37
 dof_top,core_area_um2,526823
