@@ -755,14 +755,15 @@ signoff-top:
 # (SIGNOFF_JOBS of them), each whole run on SIGNOFF_CORES cores:
 #
 #   final-slice -> signoff-slice ----------------------> signoff-top -> drop-checks
-#               -> final-top -> own-checks                 ^
-#               -> b0-slice -> signoff-slice-b0 ----------------------> signoff-top-b0
+#               -> final-top -> own-checks                 |
+#               -> b0-slice -> signoff-slice-b0 ---------------------> signoff-top-b0
 #                           -> b0-top (after final-top) -> b0-checks      ^ (after b0-top)
 #
 # The top's levels check reads the slice's whole run, so each top run waits
-# for its slice's. A failed step stops only the steps that wait for it, and
-# the target fails if any step fails. Each step's log and time stand in
-# build/signoff-steps.
+# for its slice's. A whole run of the top holds about 20 GB in its own
+# process, so the two top runs go one after the other. A failed step stops
+# only the steps that wait for it, and the target fails if any step fails.
+# Each step's log and time stand in build/signoff-steps.
 SIGNOFF_JOBS   ?= 5
 SIGNOFF_STEPS  := build/signoff-steps
 SIGNOFF_CHECKS := check-route-slice check-route-top check-flow-slack check-floorplan \
@@ -811,7 +812,7 @@ $(eval $(call signoff_step,b0-top,final-top b0-slice))
 $(eval $(call signoff_step,b0-checks,b0-top))
 $(eval $(call signoff_step,own-checks,final-top))
 $(eval $(call signoff_step,signoff-top,final-top signoff-slice))
-$(eval $(call signoff_step,signoff-top-b0,b0-top signoff-slice-b0))
+$(eval $(call signoff_step,signoff-top-b0,b0-top signoff-slice-b0 signoff-top))
 $(eval $(call signoff_step,drop-checks,signoff-top))
 
 SIGNOFF_ALL := final-slice final-top signoff-slice b0-slice signoff-slice-b0 b0-top b0-checks \

@@ -20,6 +20,7 @@ dof_slice_b0,excepted_endpoints,8
 dof_slice_b0,exceptions,6
 dof_slice_b0,hold_slack_ns,0.001486
 dof_slice_b0,period_ns,0.675
+dof_slice_b0,power_mw,174.928
 dof_slice_b0,setup_slack_ns,0.016183
 dof_slice_b0,synth_cells,45986
 dof_slice_b0,timed_endpoints,62508
