@@ -740,7 +740,8 @@ SIGNOFF_STEPS  := build/signoff-steps
 SIGNOFF_CHECKS := check-route-slice check-route-top check-flow-slack check-floorplan \
                   flat-timing clock-report equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top \
                   check-floorplan-fault check-flat-fault check-clock-fault check-equiv-fault \
-                  check-xcheck-fault check-scan-fault check-cell-drop-fault check-b0-fault
+                  check-xcheck-fault check-scan-fault check-cell-drop-fault check-b0-fault \
+                  check-handoff-fault
 SIGNOFF_DROP   := cell-drop-top slice-drop-top check-slice-drop-fault
 SIGNOFF_B0     := b0-check-slice b0-equiv-rtl b0-equiv-a0 b0-check-top b0-equiv-top-rtl b0-equiv-top-a0
 
@@ -848,3 +849,9 @@ signoff-b0:
 	$(MAKE) --no-print-directory signoff-slice-b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-top-b0 || status=1; \
 	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+include flow/handoff.mk
