@@ -24,6 +24,7 @@ Round: repair, reroute, fill       laypnr      ``eco/round.tcl``,
                                                ``eco/top_settings.tcl``,
                                                ``constraints.tcl`` here
 B0 slice views                     laypnr      ``eco/slice_views.tcl``
+B0 top views                       laypnr      ``eco/top_views.tcl``
 Timing on sign-off parasitics      OpenROAD    ``scripts/b0_timing.tcl``
 Round GDS                          KLayout     ``flow/slice/gds.py``,
                                                ``flow/top/gds.py``
