@@ -3,7 +3,7 @@
 # Hand-off views of A0 and B0 at both levels
 # ============================================================================
 
-.PHONY: handoff handoff-views check-handoff-fault
+.PHONY: handoff handoff-views b0-views-top check-handoff-fault check-handoff-sdc-fault
 
 # The built files are read from HANDOFF_FROM, which may name another build
 # tree. Whatever the sessions here write goes under build/ all the same.
@@ -43,6 +43,8 @@ endef
 $(eval $(call b0_top_view,SS,ss,$(B0_TOP_VIEWS)/dof_top.lef))
 $(eval $(call b0_top_view,TT,tt,))
 $(eval $(call b0_top_view,FF,ff,))
+
+b0-views-top: $(B0_TOP_VIEW_FILES)
 
 # ----------------------------------------------------------------------------
 # Extraction of the B0 rounds
@@ -202,3 +204,25 @@ check-handoff-fault: scripts/handoff_collect.py
 	! $(call handoff_fault_run,netlist.v,SS.spef) > $(HANDOFF_FAULT)/missing.log
 	grep -q '^HANDOFF FAIL .*: dof_slice.v: .*/netlist.v is missing' $(HANDOFF_FAULT)/missing.log
 	test ! -e $(HANDOFF_FAULT)/folder
+
+# A copy of the top's functional constraints with the period fixed at A0's,
+# read for B0, must stop the constraints session before it writes a file.
+HANDOFF_SDC_FAULT := $(HANDOFF_FAULT)/sdc
+HANDOFF_SDC_FROM  := $(call handoff_from,$(TOP)/6_final.v $(TOP)/6_final.spef $(SLICE)/views/dof_slice_ss.lib \
+                       $(SLICE)/views/dof_slice.lef)
+
+check-handoff-sdc-fault: $(HANDOFF_SDC_FROM) constraints/dof_top_func.sdc scripts/handoff_sdc.tcl $(call b0_libs,SS)
+	rm -rf $(HANDOFF_SDC_FAULT)
+	mkdir -p $(HANDOFF_SDC_FAULT)/spef
+	sed 's/^set period \$$::PERIOD$$/set period 704/' constraints/dof_top_func.sdc > $(HANDOFF_SDC_FAULT)/fixed_period.sdc
+	test "$$(diff constraints/dof_top_func.sdc $(HANDOFF_SDC_FAULT)/fixed_period.sdc | grep -c '^<')" -eq 1
+	ln -s $(abspath $(word 2,$(HANDOFF_SDC_FROM))) $(HANDOFF_SDC_FAULT)/spef/SS.spef
+	if DESIGN=dof_top STEPPING=B0 MODE=func PERIOD=$(B0_PERIOD) CORNERS=SS NETLIST=$(word 1,$(HANDOFF_SDC_FROM)) \
+	   SPEF_DIR=$(HANDOFF_SDC_FAULT)/spef SDC=$(HANDOFF_SDC_FAULT)/fixed_period.sdc \
+	   MACRO_LEF="$(MACRO_LEF) $(word 4,$(HANDOFF_SDC_FROM))" LIB_FILES_SS="$(call b0_libs,SS) $(word 3,$(HANDOFF_SDC_FROM))" \
+	   OUT=$(HANDOFF_SDC_FAULT)/dof_top_func.sdc timeout $(B0_TIMEOUT) $(B0_TIMER) scripts/handoff_sdc.tcl \
+	     > $(HANDOFF_SDC_FAULT)/session.log 2>&1; then \
+	  echo "the constraints session passed a period of 704 ps for B0"; exit 1; \
+	fi
+	grep -h "handoff sdc: clk is not written at $(B0_PERIOD) ps" $(HANDOFF_SDC_FAULT)/session.log
+	test ! -e $(HANDOFF_SDC_FAULT)/dof_top_func.sdc
