@@ -6,67 +6,105 @@ Depth-of-field engine: integration notes
 
 The depth-of-field engine (dof_top) is a hard block of the camera ISP in ASAP7.
 It holds six placed copies of the slice (dof_slice) and the top logic, on a die of
-761.184 x 700.380 um (533,117 um2). Stepping A0 runs at 1.42 GHz. Stepping B0 runs at
-1.48 GHz and is made from the A0 databases by timing ECO, with the same
-function, floorplan, pins, power grid and clock tree. The design is described in
-Depth-of-field engine: specification, and its ports in Depth-of-field engine:
-interface.
-
-Deliverables
-============
-
-The hand-off views are built by the Makefile from a clean checkout. They are
-listed in the following table, for each level (dof_slice and dof_top).
-
-================================  ===================================================
-View                              Contents
-================================  ===================================================
-GDS                               layout, the top's with the slices merged
-LEF                               abstract of each level
-Liberty                           timing model of each level, at SS (0.63 V, 100 C)
-                                  and at FF
-Netlist                           Verilog, with scan chains and clock tree
-SPEF                              extracted parasitics, at each corner
-SDC                               one file for each mode (func and shift)
-Databases                         the routed A0 databases of both levels
-ECO scripts                       the B0 timing ECO rounds, run on the A0 databases
-Sign-off results                  A0 at 1.42 GHz and B0 at 1.48 GHz
-================================  ===================================================
-
-B0 is delivered as its ECO scripts. They rebuild its databases from those of A0,
-and its views are made from them in the same way as A0's.
+761.184 x 700.380 um (533,117 um2). Each slice is 342.414 x 216.000 um. Stepping
+A0 runs at 1.42 GHz. Stepping B0 runs at 1.48 GHz and is made from the A0
+databases by timing ECO, with the same function, floorplan, pins, power grid
+and clock tree. The design is described in Depth-of-field engine:
+specification, and its ports in Depth-of-field engine: interface. Each measured
+figure below names the run that gave it (see Runs).
 
 Clock
 =====
 
-The engine has one clock, clk, in the middle of the south edge. It runs at 1.42 GHz for A0,
-1.48 GHz for B0 and 200 MHz in scan shift. The engine generates and divides no
-clock, and it has no other clock input. Its tree balances the six slices and the
-top's registers internally. The insertion delay from the clk pin to the
-registers is given in the Liberty models, and the chip balances its clock
-against it.
+The engine has one clock input, clk, in the middle of the south edge. It
+generates and divides no clock. The modes and periods are given in the
+following table.
+
+===========  =========  =======  ==========  ===========================
+Mode         Period     scan_en  scan_mode   Uncertainty, setup and hold
+===========  =========  =======  ==========  ===========================
+func, A0     704 ps     0        0           20 ps, 8 ps
+func, B0     675 ps     0        0           20 ps, 8 ps
+shift        5.0 ns     1        1           20 ps, 8 ps
+===========  =========  =======  ==========  ===========================
+
+A trunk of buffers carries clk from the pin up the channel between the slice
+columns to the six slice clk pins, and taps of the trunk feed the top's
+registers. The top's registers are delayed to match the slices' own insertion,
+so the engine's registers form one balanced tree behind the clk pin. The
+insertion delays at the routed top of record R29 (the flow's clock report on
+its own extraction) are given in the following table, with the slice's
+insertion from its timing views.
+
+===============================================  ==========  ==========  ======
+Figure                                           SS          FF          Run
+===============================================  ==========  ==========  ======
+Clock at the slice clk pins, mean                243.3 ps    176.9 ps    R29
+Clock at the slice clk pins, latest              247.8 ps    181.0 ps    R29
+Spread over the six slice clk pins               9.6 ps      8.7 ps      R29
+Mean register arrival behind a slice clk pin     325.0 ps    202.9 ps    R29
+Mean register arrival at the top's registers     554.4 ps    370.7 ps    R29
+===============================================  ==========  ==========  ======
+
+The clock skew inside the slice was 17.1 ps at its sign-off run (R20), and
+the top's sign-off run passed all 10 items of its clock check (R30). The TT
+corner and the skew over both levels of the current top were not recorded in
+a run. The Liberty models of each level give the insertion from clk to the
+earliest and the latest register as min_clock_tree_path and
+max_clock_tree_path arcs at each corner, and the chip balances its clock
+against those.
 
 Reset
 =====
 
-rst_n is asynchronous to clk and active low. It must be held low for at least 3
-cycles while clk runs. The engine synchronizes it and stretches the internal
-reset, so s_axis_tready rises some cycles after rst_n does. The behavior at the
-ports during and after reset is given in the interface, section 6. While
-scan_mode is high the internal reset is held inactive.
+rst_n is asynchronous to clk and active low. It must be held low for at least
+3 cycles while clk runs, because the first edge may sample it metastable, the
+second samples it cleanly and the third covers its skew against clk. The
+engine synchronizes rst_n in two flops and stretches the internal reset to 16
+cycles after the synchronized rst_n rises, so s_axis_tready rises some cycles
+after rst_n does. The behavior at the ports is given in Depth-of-field engine:
+interface, section Reset. While scan_mode is high the internal reset is held
+inactive.
 
 Port timing
 ===========
 
-The chip's logic may use 40% of the period ahead of the engine's inputs and 50%
-after its outputs, in both modes. Both budgets count from the mean clock arrival
-at the engine's port registers, so the chip's constraints must use the same
-reference. The figures for each stepping are given in the specification,
-section Timing plan, Port budgets. s_axis_tready and m_axis_tvalid come straight from registers, and
-no ready signal depends on a valid within the cycle.
+The chip's logic may use 40% of the period ahead of the engine's inputs and
+50% after its outputs, in both modes. Both budgets count from the mean clock
+arrival at the engine's own registers. The budgets in func mode are given in
+the following table.
 
-Pins and layers
-===============
+=======================================  ==========  ==========
+Budget                                   A0          B0
+=======================================  ==========  ==========
+Period                                   704 ps      675 ps
+Input delay, outside the engine (40%)    282 ps      270 ps
+Output delay, outside the engine (50%)   352 ps      338 ps
+=======================================  ==========  ==========
+
+In the hand-off SDC each port delay names the register nearest the mean
+arrival at all three corners as its reference pin, so the chip's constraints
+must count from the same point. s_axis_tready and m_axis_tvalid come straight
+from registers, and no ready depends on a valid within the cycle. rst_n has
+no budget. Its wire to the synchronizer is bounded by one period, and its hold
+is not checked.
+
+The top's sign-off slacks are given in the following table, for A0 at
+704 ps from its whole run (R30) and for B0 at 675 ps from the B0
+configuration's run on the unchanged A0 top (R31). B0's round 1 reads
++20.556 ps of setup at func SS and +9.923 ps of hold at func FF (R32).
+
+=============  ============  ==========  ============  ==========
+Mode, corner   A0 setup      A0 hold     B0 setup      B0 hold
+=============  ============  ==========  ============  ==========
+func SS        +43.3 ps      +25.9 ps    +20.6 ps      +25.9 ps
+func TT        +137.8 ps     +15.4 ps    +120.4 ps     +15.4 ps
+func FF        +192.4 ps     +9.9 ps     +175.0 ps     +9.9 ps
+shift SS       +1,299.5 ps   +25.9 ps    +1,299.5 ps   +25.9 ps
+=============  ============  ==========  ============  ==========
+
+Pins, layers and keep-outs
+==========================
 
 The ports lie on the edges of the following table.
 
@@ -80,51 +118,181 @@ East     m_axis_tvalid, m_axis_tready, m_axis_tdata, m_axis_tid, m_axis_tuser,
 South    clk, scan_en, scan_mode, scan_in[27:0], scan_out[27:0]
 =======  ======================================================================
 
-The slices route on M1 to M6 and the top on M1 to M7. Over the engine the chip
-must route no signal on M1 to M7. M8 and M9 over the engine hold its power
-grid, which the chip's grid continues.
+The slices route on M1 to M6 and the top on M1 to M7. Each slice keeps a third
+of its M6 tracks for the top, as horizontal bands of about 2.3 um in every
+7 um of its height, free of the slice's own wires and straps. The top's
+dispatch and output buses cross the slices in these bands, and its M7 straps
+land on the slices' M6 straps between them. Over the engine the chip must
+route no signal on M1 to M7, even where the abstract shows free tracks,
+because the engine was timed and checked without wires above it. M8 and M9
+over the engine hold its power grid, which the chip's grid continues, and the
+abstract gives their shapes as obstructions.
 
 Power
 =====
 
-The top's grid has M7 straps over the slices and M8 and M9 above them. The chip
-feeds the M8 and M9 grid from bumps of 16 um on a 40 um pitch for each rail,
-with the VDD and VSS bumps offset by half a pitch (342 VDD and 323 VSS bumps on
-the present die). The feed points lie on the M9 straps under each bump.
+The engine's grid has M5 and M6 straps in each slice, M7 straps over the
+slices and M8 and M9 over the whole die. The chip feeds the M8 and M9 grid from
+bumps of 16 um on a 40 um pitch for each rail, with the VDD and VSS bumps offset
+by half a pitch. The feed points lie on the M9 straps under each bump.
 
-The engine holds its static drop to 2.5% of the supply per rail, counted from
-those feed points at the SS corner with 2.5 mW for each SRAM. The drop in the
-package and in the chip's grid ahead of the feed points is not part of that
-figure.
+The static drop limit of 2.5% per rail at SS (15.8 mV at 0.63 V) is shared
+between the levels, since their drops add. The shares and the measured
+figures are given in the following table.
+
+=======================================  ==============  ===============  ======
+Figure                                   Share           Measured         Run
+=======================================  ==============  ===============  ======
+Slice's own drop, VDD                    1.0% (6.3 mV)   0.32% (2.0 mV)   R20
+Top, sign-off, VDD and VSS               1.5% (9.5 mV)   0.46%, 0.47%     R30
+Top's grid at the slices, VDD and VSS    1.5% (9.5 mV)   0.47%, 0.42%     R30
+Both levels at the slices, VDD and VSS   2.5% (15.8 mV)  0.79%, 0.74%     R30
+=======================================  ==============  ===============  ======
+
+The figures count from the bump feed points with 2.5 mW for each SRAM. The drop
+in the package and in the chip's grid ahead of the feed points is not part of
+them. Each slice draws 176.2 mW on the sign-off workload (R20), which is about
+280 mA per rail at 0.63 V. The whole engine read 1,067 mW in the top's sign-off
+run R25 (on the R19 top). The run of the current top (R30) reads 9.09 mW, a
+figure that was not traced, so the engine's total is not settled. Power and
+drop rest on the SRAM's typical-only model and are estimates.
 
 Scan
 ====
 
-The engine has 28 scan chains: 4 in each slice and 4 in the top. Their inputs
-and outputs are on the south edge. Shift runs at up to 200 MHz with scan_en and
-scan_mode high, and the shift mode has its own SDC. scan_en is also the test
-enable of the engine's clock gates. scan_mode high holds the internal reset
-inactive, so rst_n has no effect in test mode. The scan ports are timed in the
-shift mode only: scan_out is defined only while shifting, and scan_in has no
-effect while scan_en is low.
+The engine has 28 scan chains, 4 in each slice and 4 in the top, with all
+inputs and outputs on the south edge. Slice s carries chains 4s to 4s+3 on
+scan_in and scan_out bits 4s to 4s+3, and the top's own chains take bits 24
+to 27. Each slice chain held 3,517 to 3,518 flops at the placed slice of R03.
+The slice's stitching report and the top's placement log of each build give
+the lengths and the polarity of each scan output.
+
+Shift runs at up to 200 MHz with scan_en and scan_mode high, and has its own
+SDC. scan_en is also the test enable of every clock gate, so gated flops shift.
+scan_mode high holds the internal reset inactive, so rst_n has no effect in
+test mode. The scan ports are timed in shift mode only, because scan_out is
+defined only while shifting and scan_in has no effect while scan_en is low.
 
 Stripe fetch
 ============
 
-The ISP's stripe fetch must keep the sender rules of the interface, section 5.1.
-They limit the number of open stripes, require that the stripes of a frame be
-closed before the next configuration packet, and ask for open stripes to be
-interleaved in short turns. A fetch that breaks the last rule still gets correct
-output, but at a lower rate. Sending a whole line of a stripe in one turn, for
-example, stalls the input stream on one pipeline for most of an output row.
+The ISP's stripe fetch must keep the sender rules of Depth-of-field engine:
+interface, section Sender rules and errors. They limit the number of open
+stripes, require that the stripes of a frame be closed before the next
+configuration packet, and ask for open stripes to be interleaved in short
+turns. A fetch that breaks the last rule still gets correct output, but at a
+lower rate. Sending a whole line of a stripe in one turn, for example, stalls
+the input stream on one pipeline for most of an output row.
+
+Hand-off views
+==============
+
+make handoff builds both levels of both steppings and collects their views
+into build/handoff/a0 and build/handoff/b0, one folder for each level
+(dof_slice and dof_top). Each folder holds the files of the following table
+and a manifest (manifest.txt) with each file's size and sha256. The target
+fails on a view that is missing or empty, or that lacks the first record of
+its format, and then writes no folder.
+
+===========================  ==================================================
+File                         Contents
+===========================  ==================================================
+LEVEL.gds                    layout, the top's with its stepping's slices
+                             merged
+LEVEL.lef                    abstract
+LEVEL_ss.lib, _tt.lib,       timing model at SS (0.63 V, 100 C), TT and FF
+_ff.lib
+LEVEL.v                      netlist, with scan chains and clock tree
+LEVEL_ss.spef, _tt.spef,     sign-off's extraction at each corner
+_ff.spef
+LEVEL_func.sdc,              constraints of each mode, with the period
+LEVEL_shift.sdc              resolved
+===========================  ==================================================
+
+Each view is taken from the build files of the following table. A0's come from
+build/dof_slice, build/dof_top and build/signoff. B0's come from the rounds in
+build/dof_slice_b0/round1 and build/dof_top_b0/round1.
+
+==========  =================================  ==================================
+View        A0                                 B0
+==========  =================================  ==================================
+GDS         6_final.gds of each level          round.gds of each level's round
+Abstract    views/LEVEL.lef                    the slice keeps A0's abstract,
+                                               the top's is written from its
+                                               round (dof_top_b0/views)
+Liberty     views/LEVEL_CORNER.lib             the slice's from its round
+                                               (dof_slice_b0/views), the top's
+                                               from its round (dof_top_b0/views)
+Netlist     6_final.v of each level            round.v of each level's round
+SPEF        parasitics of the slack-only runs  parasitics of the whole B0 runs
+            signoff/a0-slice-slack and         signoff/dof_slice_b0 and
+            signoff/a0-top-slack               signoff/dof_top_b0
+SDC         handoff/sdc, from constraints/     handoff/sdc, from constraints/
+==========  =================================  ==================================
+
+Each timing model is written in a session of its own corner, from a copy of
+the functional constraints without set_driving_cell, on the level's own
+extraction. At the top each slice is timed by its own stepping's slice model
+of the same corner. A session with several corners loaded would give the fast
+model the slow corner's delays and hide hold misses.
+
+Each SDC is written by the timer from the constraints of its mode, read on the
+routed netlist and sign-off's extraction at SS, TT and FF. The func files hold
+704 ps (A0) or 675 ps (B0), and the shift files 5.0 ns. The port delays are
+written against the reference register that the budgets of Port timing count
+from, so the files need no PERIOD and none of sign-off's procedures. The
+session stops, and writes no file, if the clock is not at the stepping's
+period, if a port delay other than rst_n's names no reference register, or if
+a SPEF names a net that the netlist lacks. The written reason of each timing
+exception stands in the constraints of the repository, which the written files
+repeat without comments.
+
+The GDS, netlist and SPEF of a level describe that level alone. At the top each
+slice is a macro, and the top's chip-level timing takes the slice's views of
+the same stepping. The routed A0 databases (6_final.odb of each level) and
+the B0 rounds' databases (round.odb) stay in the build folders.
+
+B0 from A0
+==========
+
+B0 is delivered as its ECO scripts in eco/, which rebuild its databases from
+A0's routed ones. make b0 runs them in order:
+
+#. The slice's round (eco/round.tcl) reads A0's routed slice and sign-off's
+   extraction of it at SS and FF, and repairs at 675 ps by resizing, threshold
+   swaps and buffering only.
+#. The B0 slice's timing views (eco/slice_views.tcl) are written from the
+   round, one session a corner.
+#. The top's round (eco/top_round.tcl) reads A0's routed top, its sign-off
+   extraction and the B0 slice's views, keeps every clock cell and clock net
+   as built, and repairs at 675 ps.
+#. Each round's GDS is written, and each round is held to the ECO limits and
+   proved equal to A0's netlist and to the RTL.
+
+The B0 top's views (eco/top_views.tcl) are written by make handoff. The
+rounds' results are given in the following table.
+
+===================================  ==================  ==================
+Figure at 675 ps                     Slice, round 1      Top, round 1
+                                     (R28)               (R32)
+===================================  ==================  ==================
+Setup, func SS, sign-off             +16.2 ps            +20.6 ps
+Hold, func FF, sign-off              +10.1 ps            +9.9 ps
+Instances touched (limit)            4 (2,959)           1 (866)
+SLVT share (limit 32%)               11.5%               6.7%
+Router violations                    0                   0
+===================================  ==================  ==================
+
+Each level's round is signed off by its own configuration, with A0's limits,
+func at 675 ps and A0's routed layout of that level as the frozen start (make
+signoff-b0).
 
 Status
 ======
 
-The slice is signed off at A0; the top is not yet. The README gives the
-targets against the measured results and names the run behind each figure,
-and each target that is still missed is listed with its figure in the
-sign-off configuration. The outlines of both levels are fixed (see the
-specification, section Floorplan): the die of the engine is 761.184 x
-700.380 um. Figures that rest on the SRAM's typical-only timing model are
-estimates.
+The slice is signed off at A0 (SIGNOFF PASS, R20). The top's A0 run met every
+timing, electrical, clock and drop item but ended SIGNOFF FAIL on pending rows
+and on the slice's rewritten GDS (R30). The B0 rounds passed their slack,
+electrical, clock and frozen checks in runs limited to those groups (R28,
+R32), and their whole B0 runs had not been made at those records. Figures
+that rest on the SRAM's typical-only timing model are estimates.
