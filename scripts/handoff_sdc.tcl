@@ -85,6 +85,7 @@ write_sdc -no_timestamp -digits 4 $out.body
 set source [open $out.body]
 set text [read $source]
 close $source
+file delete $out.body
 set expected [expr {$mode eq "func" ? $::env(PERIOD) : [get_property [get_clocks clk] period]}]
 if {![regexp {create_clock -name clk -period ([0-9.]+)} $text -> period] || $period != $expected} {
   error "handoff sdc: clk is not written at $expected ps"
@@ -125,5 +126,4 @@ puts $header "# at [join $corners {, }]. Port delays count from the register nam
 puts $header "# whose clock arrives off the mean register arrival by [join $distances {, }]."
 puts $header $text
 close $header
-file delete $out.body
 puts "handoff sdc: $out, clk at $period ps, $port_delays port delays, reference off the mean by [join $distances {, }]"
