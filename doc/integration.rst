@@ -296,3 +296,9 @@ and on the slice's rewritten GDS (R30). The B0 rounds passed their slack,
 electrical, clock and frozen checks in runs limited to those groups (R28,
 R32), and their whole B0 runs had not been made at those records. Figures
 that rest on the SRAM's typical-only timing model are estimates.
+
+make handoff has been run on the files of another build of this flow, read in
+place, and wrote all four folders with 11 views each. No whole B0 run of the
+top existed then, so the top round's own extraction stood in for its three
+SPEF files, and the B0 top's SPEF from sign-off has not yet been collected.
+make handoff has not been run from a clean checkout.

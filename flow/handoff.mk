@@ -53,6 +53,8 @@ b0-views-top: $(B0_TOP_VIEW_FILES)
 # Each B0 level's parasitics are those of its whole sign-off run. A run that
 # ends OPEN or FAIL still writes them, and the hand-off goes on from them
 # with the verdict printed. The top's run reads the slice's, so it follows.
+# A whole run empties its folder as it starts, so the hand-off must not run
+# beside a B0 sign-off run.
 B0_SLICE_RUN := $(SIGNOFF_OUT)/dof_slice_b0
 B0_TOP_RUN   := $(SIGNOFF_OUT)/dof_top_b0
 corner_spefs  = $(addprefix $(1)/parasitics/,SS.spef TT.spef FF.spef)
