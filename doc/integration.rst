@@ -136,7 +136,7 @@ slices and M8 and M9 over the whole die. The chip feeds the M8 and M9 grid from
 bumps of 16 um on a 40 um pitch for each rail, with the VDD and VSS bumps offset
 by half a pitch. The feed points lie on the M9 straps under each bump.
 
-The static drop limit of 2.5% per rail at SS (15.8 mV at 0.63 V) is shared
+The static drop limit of 2.5% per rail at SS (15.8 mV at 0.63 V) is split
 between the levels, since their drops add. The shares and the measured
 figures are given in the following table.
 
