@@ -758,6 +758,7 @@ signoff-top:
 #               -> final-top -> own-checks                 |
 #               -> b0-slice -> signoff-slice-b0 ---------------------> signoff-top-b0
 #                           -> b0-top (after final-top) -> b0-checks      ^ (after b0-top)
+#                                                                           -> handoff
 #
 # The top's levels check reads the slice's whole run, so each top run waits
 # for its slice's. A whole run of the top holds about 20 GB in its own
@@ -815,9 +816,10 @@ $(eval $(call signoff_step,own-checks,final-top))
 $(eval $(call signoff_step,signoff-top,final-top signoff-slice))
 $(eval $(call signoff_step,signoff-top-b0,b0-top signoff-slice-b0 signoff-top))
 $(eval $(call signoff_step,drop-checks,signoff-top))
+$(eval $(call signoff_step,handoff,signoff-top-b0))
 
 SIGNOFF_ALL := final-slice final-top signoff-slice b0-slice signoff-slice-b0 b0-top b0-checks \
-               own-checks signoff-top signoff-top-b0 drop-checks
+               own-checks signoff-top signoff-top-b0 drop-checks handoff
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS)

@@ -25,7 +25,7 @@ dof_slice_b0,setup_slack_ns,0.016183
 dof_slice_b0,synth_cells,45986
 dof_slice_b0,timed_endpoints,62508
 dof_slice_b0,wire_length_um,494313
-dof_top,bench_mpix_per_s,797.3
+dof_top,bench_mpix_per_s,743.6
 dof_top,cell_area_um2,2702.37
 dof_top,core_area_um2,526823
 dof_top,die_area_um2,533118
@@ -34,7 +34,7 @@ dof_top,exceptions,10
 dof_top,hold_slack_ns,0.009923
 dof_top,max_delays_ns,5.704
 dof_top,period_ns,0.704
-dof_top,power_mw,9.09435
+dof_top,power_mw,1032.45
 dof_top,setup_slack_ns,0.043308
 dof_top,synth_cells,9300
 dof_top,timed_endpoints,16820
