@@ -829,7 +829,7 @@ following table.
 =============================  ==========  ==========  =========================
 Aim                            Slice       Top         Moves
 =============================  ==========  ==========  =========================
-Setup slack, func SS           24 ps       5 ps        size, Vt, buffer
+Setup slack, func SS           24 ps       20 ps       size, Vt, buffer
 Hold slack, func SS and FF     2 ps        3 ps        buffer, size
 =============================  ==========  ==========  =========================
 
@@ -837,7 +837,8 @@ No round swaps pins, copies gates, rebuilds logic or removes buffers. The
 slice aims at A0's setup slack at sign-off and at the hold margin of A0's own
 timing ECO. The top's worst setup paths are its input-port paths, whose slack
 the clock latency of their registers sets (see Clocking), so the top aims at
-the setup and hold margins of its own A0 timing ECO. At the top a repair runs
+the setup aim of its own layout steps at the B0 period (20 ps) and at the hold
+margin of its A0 timing ECO. At the top a repair runs
 only where an endpoint lies under its aim, because the hold repair otherwise
 pads endpoints that already meet it. Every cell of the trunk and of the
 clusters below it (clktrunk_*, clkpin_*, clkdelay_*, clkbuf_*) and every clock
