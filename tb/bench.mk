@@ -113,16 +113,21 @@ bench-p1: $(BENCH_P1_DIR)/dof_tb
 # A survivor that changes no output is proved equal to the original RTL. The
 # proof folder holds the original files in gold/ and the patched copy of the
 # changed module, renamed with _mutant, in gate/. Only PASS of every task
-# passes; an undecided proof, or one stopped by the time limit, fails.
+# passes, and every task of the file must report; an undecided proof, or
+# one stopped by the time limit, fails.
 PROOF_DIR    ?= build/proofs
 PROOF_MODELS  = tb/models/ICGx1_ASAP7_75t_R.v
-PROOFS        = slice_entry_reset
-PROOFS_OPEN   = top_stripe_last_reset
+PROOFS        = slice_entry_reset top_stripe_last_reset top_accumulator_reset
 
 proof_module_slice_entry_reset     = dof_out_fifo
 proof_module_top_stripe_last_reset = dof_sequencer
+proof_module_top_accumulator_reset = dof_accumulator
+proof_tasks_slice_entry_reset      = 2
+proof_tasks_top_stripe_last_reset  = 3
+proof_tasks_top_accumulator_reset  = 5
 proof_module_fault_entry_shift     = dof_out_fifo
-proof_sby_fault_entry_shift        = slice_entry_reset
+proof_module_fault_stripe_last_set = dof_sequencer
+proof_module_fault_first_band      = dof_accumulator
 
 # $(1) proof, $(2) patch, $(3) sby file
 define proof_run
@@ -134,23 +139,29 @@ define proof_run
 	sed 's/^module $(proof_module_$(2)) /module $(proof_module_$(2))_mutant /' \
 	  $(PROOF_DIR)/$(1)/gate/rtl/$(proof_module_$(2)).sv > $(PROOF_DIR)/$(1)/gate/$(proof_module_$(2))_mutant.sv
 	! cmp -s $(PROOF_DIR)/$(1)/gate/rtl/$(proof_module_$(2)).sv rtl/$(proof_module_$(2)).sv
-	cp $(PROOF_MODELS) tb/proofs/*.sv tb/proofs/$(3).sby $(PROOF_DIR)/$(1)/
+	cp $(PROOF_MODELS) tb/proofs/*.sv tb/proofs/*.v tb/proofs/$(3).sby $(PROOF_DIR)/$(1)/
 	cd $(PROOF_DIR)/$(1) && timeout 1800 sby -f $(3).sby > sby.log 2>&1 || true
 	grep -h "DONE" $(PROOF_DIR)/$(1)/sby.log
 endef
 
-.PHONY: proofs $(addprefix proof-,$(PROOFS) $(PROOFS_OPEN)) check-proof-fault
+.PHONY: proofs $(addprefix proof-,$(PROOFS)) check-proof-fault
 
 proofs: $(addprefix proof-,$(PROOFS))
 
-# The proofs in PROOFS_OPEN have not been decided yet and stay out of CI.
-$(addprefix proof-,$(PROOFS) $(PROOFS_OPEN)): proof-%:
+$(addprefix proof-,$(PROOFS)): proof-%:
 	$(call proof_run,$*,$*,$*)
-	grep -q 'DONE (PASS' $(PROOF_DIR)/$*/sby.log
-	test "$$(grep -c 'DONE (PASS' $(PROOF_DIR)/$*/sby.log)" -eq "$$(grep -c 'DONE (' $(PROOF_DIR)/$*/sby.log)"
+	test "$$(grep -c 'DONE (PASS' $(PROOF_DIR)/$*/sby.log)" -eq $(proof_tasks_$*)
+	test "$$(grep -c 'DONE (' $(PROOF_DIR)/$*/sby.log)" -eq $(proof_tasks_$*)
 	! grep -q 'DONE (\(FAIL\|ERROR\|UNKNOWN\|TIMEOUT\)' $(PROOF_DIR)/$*/sby.log
 
-# A FIFO that keeps its head on a pop must fail the entry-reset proof.
+# A FIFO that keeps its head on a pop must fail the entry-reset proof, a
+# sequencer slot that leaves reset with stripe_last set must fail the bounded
+# run of the stripe_last proof, and the accumulator mutant on a sequencer
+# whose first box is an inner box must fail the read order.
 check-proof-fault:
 	$(call proof_run,fault_entry_shift,fault_entry_shift,slice_entry_reset)
 	grep -q 'slice_entry_reset_fifo.*DONE (FAIL' $(PROOF_DIR)/fault_entry_shift/sby.log
+	$(call proof_run,fault_stripe_last_set,fault_stripe_last_set,top_stripe_last_reset)
+	grep -q 'top_stripe_last_reset_bmc.*DONE (FAIL' $(PROOF_DIR)/fault_stripe_last_set/sby.log
+	$(call proof_run,fault_first_band,fault_first_band,top_accumulator_reset)
+	grep -q 'top_accumulator_reset_reads.*DONE (FAIL' $(PROOF_DIR)/fault_first_band/sby.log
