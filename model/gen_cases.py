@@ -19,7 +19,7 @@ from dof_model import Beat, Reset  # noqa: E402
 # -----------------------------------------------------------------------------
 
 # Stimulus word, 92 bits: op [91:88], tuser [87:85], tlast [84], tid [83:78],
-# payload [75:0]. A data beat's payload holds lane 1 in [75:38] and lane 0 in
+# payload [75:0]. A sweep holds the late start of its last stripe in [87:76]. A data beat's payload holds lane 1 in [75:38] and lane 0 in
 # [37:0]; the testbench fills the ignored bits of s_axis_tdata itself.
 OP_BEAT = 0
 OP_IDLE = 1
@@ -96,19 +96,27 @@ class Sweep(Control):
 
     With a depth offset, the depth plane is a ramp of one code a column and
     106 a row, so three rows of output hold every depth code. With the mark,
-    bits 15:12 of lane 0 are ones.
+    bits 15:12 of lane 0 are ones. A late start holds the last stripe back
+    by that many turns, for a pipeline that is still busy, and then sends
+    its first twelve rows alone, so that it can start its output rows soon.
     """
 
-    def __init__(self, count, height, first_tid, seed, ramp_offset=None, mark=False, step=37):
+    def __init__(self, count, height, first_tid, seed, ramp_offset=None, mark=False, step=37,
+                 late=0):
         ramp = ramp_offset is not None
         super().__init__(OP_SWEEP, count | height << 8 | first_tid << 16
                          | (ramp_offset or 0) << 24 | seed << 32 | int(ramp) << 64
                          | int(mark) << 65 | step << 66)
+        self.late = late
         state = seed
         total = height * model.BEATS_PER_LINE
+        lead = SWEEP_LEAD if late else 0
         self.beats = []
-        for beat in range(total):
+        for turn in range(max(total + lead, total + late)):
             for index in range(count):
+                beat = sweep_beat(turn, index == count - 1, late, lead)
+                if not 0 <= beat < total:
+                    continue
                 words = []
                 for _ in range(3):
                     state = xorshift(state)
@@ -126,6 +134,21 @@ class Sweep(Control):
                         | (model.LINE_MARK if beat % model.BEATS_PER_LINE == 0 else 0))
                 self.beats.append(Beat(even | odd << 64, user, (first_tid + index) % 64,
                                        int(beat == total - 1)))
+
+
+# Beats of a late stripe sent alone, the rows that its first output row reads
+SWEEP_LEAD = 12 * model.BEATS_PER_LINE
+
+
+def sweep_beat(turn, last, late, lead):
+    """The beat that a stripe of a sweep sends in a turn, or -1."""
+    if last and late:
+        return turn - late
+    if turn < late:
+        return turn
+    if turn < late + lead:
+        return -1
+    return turn - lead
 
 
 DEPTH_CLEAR = (1 << 30) - 1
@@ -155,7 +178,7 @@ def stimulus_word(item, rng):
             payload = (item.data & ((1 << 38) - 1)) | ((item.data >> 64) & ((1 << 38) - 1)) << 38
         return (OP_BEAT << 88 | (item.user & 7) << 85 | (item.last & 1) << 84
                 | (item.tid & 63) << 78 | payload)
-    return item.op << 88 | (item.payload & PAYLOAD_MASK)
+    return item.op << 88 | getattr(item, "late", 0) << 76 | (item.payload & PAYLOAD_MASK)
 
 
 def write_case(directory, name, stream, pipes_per_slice, seed):
@@ -519,10 +542,9 @@ def case_heights(rng, pipes):
     words += kernel_words(0, ((0, 0, 0), []), rng, garbage=False)
     words.append((model.THRESHOLD_ADDRESS, 24))
     stream += packet(words, rng)
-    # Every pipeline takes a stripe of 25 rows, which fills the third macro of
-    # each bank, wraps both row windows and makes the builder wait for the
-    # rows that it overwrites. Short and partial stripes follow.
-    stream.append(Sweep(pipes, 25, 0, rng.getrandbits(32) | 1))
+    sweep_seed = rng.getrandbits(32) | 1
+
+    # Short and partial stripes go first, on the lowest pipelines.
     sender = Sender(rng, 6)
     shapes = [(1, None), (2, None), (13, 17), (1, 1), (2, 32)]
     for tid, (height, width) in enumerate(shapes, start=20):
@@ -532,6 +554,14 @@ def case_heights(rng, pipes):
             sender.add_stripe(tid, stripe(rng, tid, height, width))
     sender.interleave(turn_max=4)
     stream += sender.stream
+
+    # Every pipeline then takes a stripe of 25 rows, which fills the third
+    # macro of each bank, wraps both row windows and makes the builder wait
+    # for the rows that it overwrites. The last stripe starts late, once the
+    # 13-row stripe has left its pipeline, so that stripe runs beside the
+    # others instead of after them.
+    late = 700 if pipes == 12 else 900
+    stream.append(Sweep(pipes, 25, 0, sweep_seed, late=late))
     return stream
 
 

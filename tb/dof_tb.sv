@@ -44,6 +44,7 @@ module dof_tb;
   localparam int STALL_CYCLES    = 20000;
   localparam int FLUSH_CYCLES    = 150;
   localparam int MAX_ERRORS      = 10;
+  localparam int SWEEP_LEAD      = 12 * BEATS_PER_LINE;
 
   // The workload sends whole one-row stripes, one open at a time. Its window
   // runs from the first beat of the second round of stripes to the first of
@@ -466,8 +467,10 @@ module dof_tb;
   // by 106 a row, so any three rows of output hold all 256 depth codes, and
   // the stripes of a sweep start their ramps a given step apart. With the
   // mark flag, bits 15:12 of lane 0 are ones, the field that a slice
-  // takes as a radius value when it loads a configuration word.
-  task automatic send_sweep(logic [75:0] payload);
+  // takes as a radius value when it loads a configuration word. A late
+  // start holds the last stripe back by that many turns, for a pipeline
+  // that is still busy, and then sends its first SWEEP_LEAD beats alone.
+  task automatic send_sweep(logic [75:0] payload, int late);
     int unsigned count;
     int unsigned height;
     int unsigned first_tid;
@@ -478,6 +481,7 @@ module dof_tb;
     int unsigned step;
     int unsigned draws [3];
     int unsigned depth;
+    int          lead;
     logic [91:0] word;
     count     = int'(payload[7:0]);
     height    = int'(payload[15:8]);
@@ -487,8 +491,15 @@ module dof_tb;
     ramp      = payload[64];
     mark      = payload[65];
     step      = payload[74:66] == 0 ? 37 : int'(payload[74:66]);
-    for (int beat = 0; beat < height * BEATS_PER_LINE; beat++) begin
+    lead = late > 0 ? SWEEP_LEAD : 0;
+    for (int turn = 0; turn < int'(height * BEATS_PER_LINE) + (late > lead ? late : lead); turn++) begin
       for (int stripe = 0; stripe < count; stripe++) begin
+        int beat;
+        if (late > 0 && stripe == count - 1) beat = turn - late;
+        else if (turn < late) beat = turn;
+        else if (turn < late + lead) beat = -1;
+        else beat = turn - lead;
+        if (beat < 0 || beat >= int'(height * BEATS_PER_LINE)) continue;
         for (int draw_index = 0; draw_index < 3; draw_index++) begin
           state ^= state << 13;
           state ^= state >> 17;
@@ -625,7 +636,7 @@ module dof_tb;
         OP_READY: set_ready(word[75:0]);
         OP_STALL: stall_probability = int'(word[7:0]);
         OP_WAIT:  wait_output(word[75:0]);
-        OP_SWEEP: send_sweep(word[75:0]);
+        OP_SWEEP: send_sweep(word[75:0], int'(word[87:76]));
         OP_PACE: begin
           pace_beats  = int'(word[15:0]);
           pace_cycles = int'(word[31:16]);
