@@ -559,8 +559,10 @@ def case_heights(rng, pipes):
     # macro of each bank, wraps both row windows and makes the builder wait
     # for the rows that it overwrites. The last stripe starts late, once the
     # 13-row stripe has left its pipeline, so that stripe runs beside the
-    # others instead of after them.
+    # others instead of after them. The output is not held during the long
+    # stripes, whose last rows are bound by the output port.
     late = 700 if pipes == 12 else 900
+    stream.append(ready(READY_ALWAYS))
     stream.append(Sweep(pipes, 25, 0, sweep_seed, late=late))
     return stream
 
