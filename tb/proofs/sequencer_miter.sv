@@ -23,7 +23,7 @@ module sequencer_miter import dof_pkg::*; (
 );
 
   // Every reset of the pipe lasts at least 16 cycles, the stretch after the
-  // synchronized rst_n rises; the first reset starts from zeros.
+  // synchronized rst_n rises. Both copies start from zeros, in reset.
   localparam int RESET_CYCLES = 16;
   localparam int FIRST_X      = HALO_COLS;
 
