@@ -47,9 +47,11 @@ Mean register arrival at the top's registers     554.4 ps    370.7 ps    R29
 ===============================================  ==========  ==========  ======
 
 The clock skew inside the slice was 17.1 ps at its sign-off run (R20), and
-the top's sign-off run passed all 10 items of its clock check (R30). The TT
-corner and the skew over both levels of the current top were not recorded in
-a run. The Liberty models of each level give the insertion from clk to the
+the top's sign-off runs passed all 10 items of their clock check (R35, R38),
+with a mean register arrival at the top of 570.9 ps (SS), 450.7 ps (TT) and
+385.3 ps (FF). Flat, over both levels, the register skew is 45.9 ps (SS) and
+33.9 ps (FF), and the largest slice offset from the top's mean is 22.7 ps
+(SS) and 15.8 ps (FF) (R36). The Liberty models of each level give the insertion from clk to the
 earliest and the latest register as min_clock_tree_path and
 max_clock_tree_path arcs at each corner, and the chip balances its clock
 against those.
@@ -90,9 +92,8 @@ no budget. Its wire to the synchronizer is bounded by one period, and its hold
 is not checked.
 
 The top's sign-off slacks are given in the following table, for A0 at
-704 ps from its whole run (R30) and for B0 at 675 ps from the B0
-configuration's run on the unchanged A0 top (R31). B0's round 1 reads
-+20.556 ps of setup at func SS and +9.923 ps of hold at func FF (R32).
+704 ps from its whole run (R35) and for B0 at 675 ps from its whole run on
+round 1 (R38).
 
 =============  ============  ==========  ============  ==========
 Mode, corner   A0 setup      A0 hold     B0 setup      B0 hold
@@ -100,7 +101,7 @@ Mode, corner   A0 setup      A0 hold     B0 setup      B0 hold
 func SS        +43.3 ps      +25.9 ps    +20.6 ps      +25.9 ps
 func TT        +137.8 ps     +15.4 ps    +120.4 ps     +15.4 ps
 func FF        +192.4 ps     +9.9 ps     +175.0 ps     +9.9 ps
-shift SS       +1,299.5 ps   +25.9 ps    +1,299.5 ps   +25.9 ps
+shift SS       +1,972.9 ps   +25.9 ps    +1,972.9 ps   +25.9 ps
 =============  ============  ==========  ============  ==========
 
 Pins, layers and keep-outs
@@ -143,19 +144,19 @@ figures are given in the following table.
 =======================================  ==============  ===============  ======
 Figure                                   Share           Measured         Run
 =======================================  ==============  ===============  ======
-Slice's own drop, VDD                    1.0% (6.3 mV)   0.32% (2.0 mV)   R20
-Top, sign-off, VDD and VSS               1.5% (9.5 mV)   0.46%, 0.47%     R30
-Top's grid at the slices, VDD and VSS    1.5% (9.5 mV)   0.47%, 0.42%     R30
-Both levels at the slices, VDD and VSS   2.5% (15.8 mV)  0.79%, 0.74%     R30
+Slice's own drop, VDD                    1.0% (6.3 mV)   0.32% (2.0 mV)   R35
+Top, sign-off, VDD and VSS               1.5% (9.5 mV)   0.48%, 0.50%     R35
+Top's grid at the slices, VDD and VSS    1.5% (9.5 mV)   0.47%, 0.41%     R35
+Both levels at the slices, VDD and VSS   2.5% (15.8 mV)  0.79%, 0.73%     R35
 =======================================  ==============  ===============  ======
 
 The figures count from the bump feed points with 2.5 mW for each SRAM. The drop
 in the package and in the chip's grid ahead of the feed points is not part of
-them. Each slice draws 176.2 mW on the sign-off workload (R20), which is about
-280 mA per rail at 0.63 V. The whole engine read 1,067 mW in the top's sign-off
-run R25 (on the R19 top). The run of the current top (R30) reads 9.09 mW, a
-figure that was not traced, so the engine's total is not settled. Power and
-drop rest on the SRAM's typical-only model and are estimates.
+them. Each slice draws 170.5 mW on the sign-off workload at A0 (R35), which
+is about 270 mA per rail at 0.63 V, and 174.9 mW at B0 (R37). The whole engine
+reads 1,032.4 mW at A0 (R35) and 1,059.3 mW at B0 (R38), each slice counted
+with its own run's power. Power and drop rest on the SRAM's typical-only model
+and are estimates.
 
 Scan
 ====
@@ -290,12 +291,10 @@ signoff-b0).
 Status
 ======
 
-The slice is signed off at A0 (SIGNOFF PASS, R20). The top's A0 run met every
-timing, electrical, clock and drop item but ended SIGNOFF FAIL on pending rows
-and on the slice's rewritten GDS (R30). The B0 rounds passed their slack,
-electrical, clock and frozen checks in runs limited to those groups (R28,
-R32), and their whole B0 runs had not been made at those records. Figures
-that rest on the SRAM's typical-only timing model are estimates.
+Both levels are signed off at both steppings: dof_slice and dof_top at A0
+(SIGNOFF PASS, R35), and dof_slice and dof_top at B0 (SIGNOFF PASS, R37 and
+R38). Figures that rest on the SRAM's typical-only timing model are
+estimates. No release run has been made.
 
 make handoff has been run on the files of another build of this flow, read in
 place, and wrote all four folders with 11 views each. No whole B0 run of the

@@ -39,3 +39,18 @@ dof_top,setup_slack_ns,0.043308
 dof_top,synth_cells,9300
 dof_top,timed_endpoints,16820
 dof_top,wire_length_um,463937
+dof_top_b0,b0_mpix_per_s,775.547
+dof_top_b0,bench_mpix_per_s,743.6
+dof_top_b0,cell_area_um2,2702.37
+dof_top_b0,core_area_um2,526823
+dof_top_b0,die_area_um2,533118
+dof_top_b0,excepted_endpoints,64
+dof_top_b0,exceptions,10
+dof_top_b0,hold_slack_ns,0.009923
+dof_top_b0,max_delays_ns,5.675
+dof_top_b0,period_ns,0.675
+dof_top_b0,power_mw,1059.31
+dof_top_b0,setup_slack_ns,0.020556
+dof_top_b0,synth_cells,9300
+dof_top_b0,timed_endpoints,16820
+dof_top_b0,wire_length_um,463938

@@ -12,96 +12,80 @@ top level (`dof_top`). The design targets ASAP7 at 1.42 GHz (A0), and
 
 ![Routed slice: pipeline 0 blue, pipeline 1 green, table sets orange, macros dark grey, M6 bands kept for the top yellow](doc/images/dof_slice_route.png)
 
-**Status: the slice is signed off at A0; the top is not yet.** Both levels
-are routed to GDS with 0 router violations, and the RTL is frozen (see the
-specification, section RTL freeze). The slice's whole sign-off run gave
-SIGNOFF PASS (run R20). The top now has a clock trunk of its own (record
-R29), and its whole sign-off run on that layout (R30, layout of commit
-201e2c8) met every timing, electrical and clock item: setup +43.3 ps and hold
-+25.9 ps at func SS, hold +9.9 ps at FF. Its drop check passed too (0.46% and
-0.47%). Its verdict was SIGNOFF FAIL, because the pending rows of its slack
-and electrical checks were still listed while those checks passed, and
-because no slice run has judged the slice's GDS file as make wrote it again
-(the same layout, pending). The slack, electrical and drop rows are now
-gone. The slice abstract now carries the slice's via landings (R33), which
-leaves the top's layout byte for byte the same; no whole run has been made
-with it. B0 rounds exist for both levels (R28, R32), and their whole B0
-sign-off runs have not been made. The figures below come from
-the runs named in each row; the flow of this commit rebuilds the R29 top
-layout exactly.
+**Status: A0 and B0 are signed off at both levels.** One `make signoff` on an
+empty build folder (run R35, commit 975156b, 2 h 38 min) rebuilt both levels
+to GDS and gave SIGNOFF PASS for dof_slice and dof_top, with every own check
+passing. Its B0 slice run failed on the power workload's clock period; with
+that fixed (commit c5d9eb0) the slice's whole B0 run passed (R37) and the
+top's whole B0 run gave SIGNOFF PASS as well (R38). Release 1.0 has not been made:
+a release run compares its figures with runs/signoff.csv, which these runs
+have just written, and `make release` has not been run. The figures below
+come from the runs named in each row; their commits are in the runs table.
 
 ## Targets and results
 
-Each row names the run behind its figure (see Runs, in the runs folder); the
-commit of each run is in the runs table. Figures that rest on the SRAM's
-typical-only timing view (paths through the macros, power, IR drop) are
-estimates.
+Each row names the run behind its figure (see runs/README.rst). Figures that
+rest on the SRAM's typical-only timing view (paths through the macros, power,
+IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate (FIGURE mpix_per_s, 0.704 ns) | at least 681 Mpix/s | 797.3 Mpix/s on the tall-stripe workload; 743.6 Mpix/s on the shorter workload of this commit | R20, R34, bench test=workload |
-| Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | R20 |
-| Slice setup slack, sign-off, func SS / TT / FF | at least 0 | +23.9 / +76.6 / +98.4 ps | R20 |
-| Slice hold slack, sign-off, func SS / TT / FF | at least 0 | +23.1 / +15.9 / +10.1 ps | R20 |
-| Slice hold slack, sign-off, shift SS / TT / FF | at least 0 | +1.5 / +7.0 / +7.8 ps | R20 |
-| Slice router DRC violations | 0 | 0 | R16, R20 |
-| Slice static IR drop (sign-off, 176.2 mW at SS) | at most 1.0% | 0.32% | R20 |
-| Slice SLVT share, routed | at most 32% | 11.7% | R16 |
-| Slice SRAM clock lead at FF (routed, extracted) | at least 40 ps | 69.6 ps (124.9 ps at SS) | R21 |
-| Slice cells after synthesis | at most 156,000 | 45,986 | R20 |
-| Slice outline, starting utilization | 58%, about 1.6:1 | 342.414 x 216.0 um, 57.4%, 1.585:1 | R20 |
-| Slice die area | | 73,961 um2 | R20 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; slack and electrical failed only on stale pending rows, levels on the slice's rewritten GDS | R30 |
-| Top setup slack, sign-off, func SS / TT / FF | at least 0 | +43.3 / +137.8 / +192.4 ps | R30 |
-| Top hold slack, sign-off, func SS / TT / FF | at least 0 | +25.9 / +15.4 / +9.9 ps | R30 |
-| Top setup / hold slack, sign-off, shift SS / FF | at least 0 | +1,299.5 / +9.9 ps (hold at FF) | R30 |
-| Top ports with a buffer (sign-off electrical) | every port | every port | R30 |
-| Top static IR drop, sign-off, VDD / VSS | at most 1.5% | 0.46% / 0.47% (R30, old abstract); 0.41% / 0.49% with the via-landing abstract on the R26 top | R30, R33 |
-| Top static IR drop at its own cells, own check, VDD / VSS | at most 1.5% | 0.46% / 0.47% | R30 outputs, make cell-drop-top |
-| Top grid drop at the slices, own check, VDD / VSS | at most 1.5% | 0.47% / 0.42%; with the slice's own drop 0.79% / 0.74% (at most 2.5%) | R30 outputs, make slice-drop-top |
-| Top router DRC violations | 0 | 0 | R29, R30 |
-| Top setup slack, the flow's own timing, SS, 704 / 675 ps | at least 0 | +35.6 / +7.2 ps | R29 |
-| Top hold slack, the flow's own timing, FF | at least 0 | +10.1 ps | R29 |
-| Top clock at the slice pins, routed, SS / FF | about 250 ps at SS | 238.2 to 247.8 / 172.3 to 181.0 ps | R29 |
-| Top register latency, routed, SS / FF | slices' mean | 554.4 / 370.7 ps (311.1 / 193.8 ps after the slice pins) | R29 |
-| Top SLVT share, routed | at most 32% | 6.7% | R29 |
+| Whole sign-off, dof_slice A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R35 |
+| Whole sign-off, dof_top A0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels included) | R35 |
+| Whole sign-off, dof_slice B0 (675 ps) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R37 |
+| Whole sign-off, dof_top B0 (675 ps) | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels and the 710 Mpix/s goal included) | R38 |
+| make signoff, A0 and B0 of both levels | within 6 h | 2 h 38 min for the A0 runs, with the slice built 5 min before; the B0 slice run failed there and was rerun (42 min), and the B0 top ran by hand (2 h 9 min): 4 h 21 min of wall time from the empty build in all. One run in the present order (B0 top after A0 top, then the hand-off) is estimated at about 5 h and has not been made in one piece | R35, R37, R38 |
+| Sustained rate (FIGURE mpix_per_s, 704 ps) | at least 681 Mpix/s | 743.6 Mpix/s | R35 |
+| B0 sustained rate at 675 ps | at least 710 Mpix/s | 775.5 Mpix/s (743.6 scaled by the periods) | R38 |
+| Slice setup / hold, func SS | at least 0 | A0 +23.9 / +23.1 ps; B0 +16.2 / +21.9 ps | R35, R37 |
+| Slice setup / hold, func TT | at least 0 | A0 +76.6 / +15.9 ps; B0 +67.9 / +15.9 ps | R35, R37 |
+| Slice setup / hold, func FF | at least 0 | A0 +98.4 / +10.1 ps; B0 +89.7 / +10.1 ps | R35, R37 |
+| Slice hold, shift SS / TT / FF | at least 0 | +1.5 / +7.0 / +7.8 ps (A0 and B0) | R35, R37 |
+| Top setup / hold, func SS | at least 0 | A0 +43.3 / +25.9 ps; B0 +20.6 / +25.9 ps | R35, R38 |
+| Top setup / hold, func TT | at least 0 | A0 +137.8 / +15.4 ps; B0 +120.4 / +15.4 ps | R35, R38 |
+| Top setup / hold, func FF | at least 0 | A0 +192.4 / +9.9 ps; B0 +175.0 / +9.9 ps | R35, R38 |
+| Top setup, shift SS / TT / FF | at least 0 | +1,972.9 / +2,272.4 / +2,450.9 ps (A0 and B0) | R35, R38 |
+| Router DRC violations, both levels | 0 | 0 | R35 |
+| Slice static IR drop, sign-off | at most 1.0% | A0 0.32% (170.5 mW), B0 0.33% (174.9 mW) | R35, R37 |
+| Top static IR drop, sign-off, VDD / VSS | at most 1.5% | A0 0.48% / 0.50% at 1,032 mW with the slices counted; B0 0.49% / 0.52% at 1,059 mW | R35, R38 |
+| Top grid drop at the slices, own check, VDD / VSS | at most 1.5%, with the slice's own at most 2.5% | 0.47% / 0.41%; 0.79% / 0.73% with the slice's | R35, make slice-drop-top |
+| Flat timing across both levels, func SS setup, hold SS / FF | at least 0 | +17.5 ps; +26.4 / +7.7 ps | R35, make flat-timing |
+| Flat timing, shift SS setup | at least 0 | +1,272.8 ps | R35 |
+| Slice clock pins' spread, SS / FF | at most 20 ps | 10.4 / 9.6 ps | R36, make clock-report |
+| Largest slice register mean against the top's, SS / FF | at most 20 ps | 22.7 ps (missed, pending) / 15.8 ps | R36 |
+| Top clock at the slice pins, routed, SS / FF | bound 239 ps at SS | 238.2 to 247.8 / 172.3 to 181.0 ps | R29 (same layout in R35) |
+| SLVT share, routed | at most 32% | slice 11.7% (B0 11.5%), top 6.7% | R16, R28, R29 |
+| B0 instances touched | at most 5% | slice 4 of 59,182, top 1 of 17,320 | R35 (rounds of R28, R32) |
 | Top standard cells, routed | | 17,313 (9,099 from synthesis) | R29 |
-| Top die area | at most 533,200 um2 | 761.184 x 700.380 um, 533,117 um2 | R29 |
-| Flat timing across both levels, func SS setup | at least 0 | +17.5 ps | R29 layout, make flat-timing |
-| Flat timing, func hold SS / FF | at least 0 | +26.4 / +7.7 ps | R29 layout, make flat-timing |
-| Flat timing, shift setup SS, hold SS / FF | at least 0 | +1,272.8 / +26.4 / +7.7 ps | R29 layout, make flat-timing |
-| Largest slice register mean against the top's, flat, FF | | 15.8 ps | R29 layout, make clock-report |
-| B0 slice at 675 ps, sign-off timing, func SS setup / FF hold | at least 0 | +16.2 / +10.1 ps after round 1 (4 cells touched, SLVT 11.5%) | R27, R28 |
-| B0 top at 675 ps, sign-off timing, func SS setup / FF hold | at least 0 | +20.6 / +9.9 ps after round 1 (1 cell touched, SLVT 6.7%) | R31, R32 |
-| Equivalence, last netlists against RTL | proved | proved: slice and top after their timing ECO, and both B0 rounds | R23, R28, R32 |
-| CI on a clean checkout | passes, aim 30 minutes | passed in 40 minutes (function lane alone 30 minutes in R34) | R23, R34 |
+| Die area, slice / top | at most 74,000 / 533,200 um2 | 73,961 / 533,117 um2 | R35 |
+| Equivalence of the final netlists and both B0 rounds to the RTL | proved | proved | R35 |
+| Bench runs together | under 40 s | 32.5 s at a load of about 11 | R39 |
+| CI on a clean checkout | passes, aim 30 minutes | passed in 18 min (.ci/run on a clean clone of commit 6e8af7e, empty HOME); the last landing passed in 21 min | R39 |
+
 ## Open items
 
 The open items stand in signoff/pending with their figures, or are listed
 here:
 
-- No whole sign-off run of the top has passed. R30 failed only because the
-  rows for its slack and electrical checks were still listed while those
-  checks passed. The next whole run, on this commit, with the new slice
-  abstract, is the next step.
-- B0: both levels have a round, their limit checks and equivalence proofs,
-  and sign-off's slack, electrical, clocks and frozen checks at 675 ps
-  passed. No whole B0 run was made, the slice's B0 bench still runs at
-  704 ps, and make b0 has not run end to end. There is no hand-off build of
-  the B0 views, no integration notes for B0 and no release.
-- The top's 3,325 hold buffers were not cut further, and the trunk's pin
-  spread (9.6 ps at SS) and the taps' offset from the slices' insertion
-  (14 ps early at SS after routing) have no limit that fails the flow (design
-  review, findings 19 to 22).
-- Two of the top's mutants survive: an accumulator bit's reset value, and the
-  sequencer's stripe_last reset, whose proof was undecided after 25 minutes
-  (record R34). The slice's lost output FIFO entry reset is proved to change
+- Release 1.0 is not made. `make release` runs every level's whole sign-off
+  with the release bars and needs about 5 hours; no run of it has been made.
+- clock_offset_ss (pending): u_slice4's registers lie 22.7 ps after the top's
+  at SS, against the 20 ps limit, because the top's taps reach 311 ps behind
+  the slice pins where the slices' registers reach 325 ps (R36). The trunk's
+  farthest pin, at 247.8 ps (SS), is 9 ps over the specification's bound.
+- The top's 3,325 hold buffers were not cut further.
+- The top's shift setup reads +1,972.9 ps where R30 read +1,299.5 ps; the
+  cause was not traced, and make b0-gap-top, calibrated on R30's figure, was
+  not run again.
+- The top's mutant 100 (a kernel word's write enable stuck on, control logic)
+  survives the bench; the mutants check passes at 28 of 30 and 19 of 20
+  (R39). The top's two earlier survivors and the slice's are proved to change
   no output.
-- The bench's runs take 42 s against sign-off's 40 s, and CI was not brought
-  under its 30-minute aim (record R34). make signoff for A0 and B0 of both
-  levels has not been run or timed.
-- Nothing was run of the new bench cases in the six-pipeline build
-  (make bench-p1).
+- The six-pipeline bench (make bench-p1) fails test=handover ("TID 1 sent
+  twice in a row"), whose vectors assume two pipelines a slice (R39).
+- The bench's time was measured at a load of about 11, not at R34's 18.
+- make handoff has not run from an empty build folder; it was run on the
+  build of R35 to R38 (R40).
 
 ## Using the repository
 
@@ -110,7 +94,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 | Target | What it does |
 |---|---|
 | `make ci` | lock; in one lane the function checks (bench, mutants and coverage at the top, bench and coverage at the slice, four-state reset check); in the other both levels from RTL to routed GDS and views, early sign-off, floorplan, flow-slack and routed-slack checks, flat timing and clock report, equivalence, scan flush, and each own check on a damaged copy |
-| `make signoff` | every level from a clean checkout to GDS, each level's whole sign-off run, and every own check; fails unless every level gives SIGNOFF PASS |
+| `make signoff` | A0 and B0 of every level from a clean checkout to GDS, the four whole sign-off runs side by side where memory allows, every own check and the hand-off views; each step's log and time in build/signoff-steps; fails unless every level gives SIGNOFF PASS |
 | `make bench`, `make bench-p1` | the testbench at 12 pipelines, and at 6 (PIPES_PER_SLICE = 1) |
 | `make layout-slice views-slice` | the slice from synthesis through placement, and its views |
 | `make final-slice` | the slice through clock tree, routing, timing ECO, fill, GDS and final views |
@@ -120,6 +104,8 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 | `make equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top` | the project's own checks |
 | `make pictures pictures-routed` | the layout pictures in doc/images |
 | `make b0`, `make signoff-b0` | the B0 rounds of both levels from the A0 databases, with their limit checks and equivalence, and the B0 sign-off runs |
+| `make handoff` | the hand-off views of A0 and B0 at both levels in build/handoff/{a0,b0}/{dof_slice,dof_top}: GDS, LEF, Liberty at SS, TT and FF, netlist, sign-off's SPEF per corner, SDC of func and shift with the period resolved, and a manifest each |
+| `make release` | every level's whole sign-off run with the release bars, after a run with SIGNOFF_RECORD=--record |
 | `make cell-drop-top slice-drop-top` | the drop at the top's own cells and of the top's grid at each slice, on the top's sign-off outputs |
 
 The project needs the installed `signoff` command, which is its sign-off, the
