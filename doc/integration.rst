@@ -296,8 +296,5 @@ Both levels are signed off at both steppings: dof_slice and dof_top at A0
 R38). Figures that rest on the SRAM's typical-only timing model are
 estimates. No release run has been made.
 
-make handoff has been run on the files of another build of this flow, read in
-place, and wrote all four folders with 11 views each. No whole B0 run of the
-top existed then, so the top round's own extraction stood in for its three
-SPEF files, and the B0 top's SPEF from sign-off has not yet been collected.
-make handoff has not been run from a clean checkout.
+make handoff was run on the build of those runs and wrote all four folders
+with 11 views each (R40). It has not been run from a clean checkout.

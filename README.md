@@ -59,6 +59,7 @@ IR drop) are estimates.
 | Top standard cells, routed | | 17,313 (9,099 from synthesis) | R29 |
 | Die area, slice / top | at most 74,000 / 533,200 um2 | 73,961 / 533,117 um2 | R35 |
 | Equivalence of the final netlists and both B0 rounds to the RTL | proved | proved | R35 |
+| Hand-off views, A0 and B0 of both levels | built | 4 folders of 11 views, with manifests | R40 |
 | Bench runs together | under 40 s | 32.5 s at a load of about 11 | R39 |
 | CI on a clean checkout | passes, aim 30 minutes | passed in 18 min (.ci/run on a clean clone of commit 6e8af7e, empty HOME); the last landing passed in 21 min | R39 |
 
@@ -85,7 +86,9 @@ here:
   twice in a row"), whose vectors assume two pipelines a slice (R39).
 - The bench's time was measured at a load of about 11, not at R34's 18.
 - make handoff has not run from an empty build folder; it was run on the
-  build of R35 to R38 (R40).
+  build of R35 to R38 and wrote all four folders (R40).
+- An earlier hand-off attempt was discarded. The 20 ps clock limits of R36
+  were added after the own checks of R35 ran.
 
 ## Using the repository
 
