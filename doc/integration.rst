@@ -100,8 +100,8 @@ Mode, corner   A0 setup      A0 hold     B0 setup      B0 hold
 =============  ============  ==========  ============  ==========
 func SS        +43.3 ps      +25.9 ps    +20.6 ps      +25.9 ps
 func TT        +137.8 ps     +15.4 ps    +120.4 ps     +15.4 ps
-func FF        +192.4 ps     +9.9 ps     +175.0 ps     +9.9 ps
-shift SS       +1,972.9 ps   +25.9 ps    +1,972.9 ps   +25.9 ps
+func FF        +192.3 ps     +9.9 ps     +174.9 ps     +9.9 ps
+shift SS       +1,299.5 ps   +25.9 ps    +1,299.5 ps   +25.9 ps
 =============  ============  ==========  ============  ==========
 
 Pins, layers and keep-outs

@@ -43,8 +43,9 @@ IR drop) are estimates.
 | Slice hold, shift SS / TT / FF | at least 0 | +1.5 / +7.0 / +7.8 ps (A0 and B0) | R35, R37 |
 | Top setup / hold, func SS | at least 0 | A0 +43.3 / +25.9 ps; B0 +20.6 / +25.9 ps | R35, R38 |
 | Top setup / hold, func TT | at least 0 | A0 +137.8 / +15.4 ps; B0 +120.4 / +15.4 ps | R35, R38 |
-| Top setup / hold, func FF | at least 0 | A0 +192.4 / +9.9 ps; B0 +175.0 / +9.9 ps | R35, R38 |
-| Top setup, shift SS / TT / FF | at least 0 | +1,972.9 / +2,272.4 / +2,450.9 ps (A0 and B0) | R35, R38 |
+| Top setup / hold, func FF | at least 0 | A0 +192.3 / +9.9 ps; B0 +174.9 / +9.9 ps | R35, R38 |
+| Top setup, shift SS / TT / FF | at least 0 | +1,299.5 / +1,677.6 / +1,892.3 ps (A0 and B0) | R35, R38 |
+| Slice setup, shift SS / TT / FF | at least 0 | +1,027.4 / +1,093.8 / +1,131.7 ps (A0 and B0) | R35, R37 |
 | Router DRC violations, both levels | 0 | 0 | R35 |
 | Slice static IR drop, sign-off | at most 1.0% | A0 0.32% (170.5 mW), B0 0.33% (174.9 mW) | R35, R37 |
 | Top static IR drop, sign-off, VDD / VSS | at most 1.5% | A0 0.48% / 0.50% at 1,032 mW with the slices counted; B0 0.49% / 0.52% at 1,059 mW | R35, R38 |
@@ -75,9 +76,6 @@ here:
   the slice pins where the slices' registers reach 325 ps (R36). The trunk's
   farthest pin, at 247.8 ps (SS), is 9 ps over the specification's bound.
 - The top's 3,325 hold buffers were not cut further.
-- The top's shift setup reads +1,972.9 ps where R30 read +1,299.5 ps; the
-  cause was not traced, and make b0-gap-top, calibrated on R30's figure, was
-  not run again.
 - The top's mutant 100 (a kernel word's write enable stuck on, control logic)
   survives the bench; the mutants check passes at 28 of 30 and 19 of 20
   (R39). The top's two earlier survivors and the slice's are proved to change
