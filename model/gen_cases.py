@@ -795,7 +795,45 @@ def probe_tables(rng, kernel_of, cheap, codes):
     # where it only takes in the zeros of the padded row.
     words.append((model.THRESHOLD_ADDRESS, 255))
     rng.shuffle(words)
+
+    # The last kernel word is a zero in an entry of the cheap radius that is
+    # never read. A word whose write enable sticks on takes every kernel write
+    # of its set and ends as this zero, so its box or band shrinks to nothing.
+    words.append((model.kernel_address(cheap, model.MAX_FIELD), 0))
     return words
+
+
+def kernel_writes(words):
+    return [(address, data) for address, data in words
+            if model.KERNEL_BASE <= address < model.THRESHOLD_ADDRESS]
+
+
+def stuck_words_shown(words, probes):
+    """Kernel addresses whose word, stuck on, changes every probe stripe.
+
+    Such a word holds the last kernel word of the packet instead of its own.
+    The probes read only what the packet writes, so a fresh set stands in for
+    the one written.
+    """
+    tables = model.TableSet()
+    for address, data in words:
+        tables.write(address, data)
+    stripes = [model.Stripe(pixels) for pixels in probes]
+    columns = range(model.HALO_COLS, model.HALO_COLS + model.OUT_COLS)
+
+    def output(table_set, stripe):
+        return [stripe.pixel(table_set, x, y) for y in range(stripe.height) for x in columns]
+
+    expected = [output(tables, stripe) for stripe in stripes]
+    writes = kernel_writes(words)
+    last = writes[-1][1]
+    shown = set()
+    for address, _ in writes:
+        stuck = tables.copy()
+        stuck.write(address, last)
+        if all(output(stuck, stripe) != rows for stripe, rows in zip(stripes, expected)):
+            shown.add(address)
+    return shown
 
 
 def case_tables(rng, pipes):
@@ -819,7 +857,15 @@ def case_tables(rng, pipes):
     # column pairs whose heights take two of 2, 4 and 8. With two pipelines a
     # slice, the second stripe of each slice is a single beat of zeros. The
     # padded row reads code 0, which must stay cheap.
+    #
+    # Each round's stripes start once the round before has left, and they
+    # send one beat each a turn, so stripe i takes pipeline i and every slice
+    # gets one ramp. The packet goes ahead of the wait, since it writes the
+    # other set. The four cycles cover the release's way back to the ingress.
     offset = rng.randint(1, 255 - 2 * model.OUT_COLS - 2 * model.HALO_COLS)
+    shown = [set(), set()]
+    written = 0
+    previous_beats = pipes * height * model.OUT_BEATS
     for turn in range(2):
         # the second turn's ramp starts where the first's ended
         offset_turn = (offset + turn * model.OUT_COLS) % 256
@@ -827,22 +873,46 @@ def case_tables(rng, pipes):
                  for column in range(model.HALO_COLS, model.HALO_COLS + model.OUT_COLS)]
         for _ in range(2):
             kernel_of = lambda radius, turn=turn: probe_kernel(radius, turn)
-            stream += packet(probe_tables(rng, kernel_of, turn, codes), rng)
+            words = probe_tables(rng, kernel_of, turn, codes)
+            stream += packet(words, rng)
+            stream.append(wait_output(tid - pipes, pipes, previous_beats, 4))
+
+            probes = []
+            stripes = []
             for index in range(pipes):
                 if index % 2 == 0 or pipes < 12:
-                    stream += stripe_ramp(rng, tid % 64, offset_turn)
+                    probes.append(ramp_pixels(rng, offset_turn))
+                    stripes.append(model.stripe_beats(tid % 64, probes[-1], width_beats=1))
                 else:
-                    stream += stripe(rng, tid % 64, 1, width_beats=1)
+                    stripes.append(stripe(rng, tid % 64, 1, width_beats=1))
                 tid += 1
+            for beat in range(max(len(beats) for beats in stripes)):
+                stream += [beats[beat] for beats in stripes if beat < len(beats)]
+            previous_beats = (2 * len(probes) + pipes - len(probes)) * model.OUT_BEATS
+
+            written = 1 - written
+            shown[written] |= stuck_words_shown(words, probes)
+
+    # every kernel word of both sets, stuck on, changes the probes of a packet
+    every = {model.kernel_address(radius, index)
+             for radius in range(model.MAX_RADIUS + 1) for index in range(model.MAX_FIELD + 1)}
+    for set_index in range(2):
+        missed = sorted(every - shown[set_index])
+        if missed:
+            raise ValueError(f"tables: set {set_index} kernel words {[hex(a) for a in missed]} "
+                             "stuck on change no probe")
     return stream
 
 
-def stripe_ramp(rng, tid, offset):
-    """Two rows: a ramp of depth codes from offset, then one beat of zeros."""
-    pixels = random_pixels(rng, 1)
-    pixels[0] = [pixel[:3] + ((offset + column) % 256,) for column, pixel in enumerate(pixels[0])]
-    pixels.append([(0, 0, 0, 0)] * model.STRIPE_COLS)
-    return model.stripe_beats(tid, pixels, width_beats=1)
+def ramp_pixels(rng, offset):
+    """Two rows: noise over a ramp of depth codes from offset, then zeros.
+
+    The colours are noise because on a colour ramp every band centred on a
+    pixel has that pixel's mean, and a lost band would not show.
+    """
+    first = [(rng.getrandbits(10), rng.getrandbits(10), rng.getrandbits(10), (offset + column) % 256)
+             for column in range(model.STRIPE_COLS)]
+    return [first, [(0, 0, 0, 0)] * model.STRIPE_COLS]
 
 
 def case_errors(rng, pipes):
