@@ -569,13 +569,16 @@ def case_heights(rng, pipes):
 
 def case_handover(rng, pipes, count=10):
     """Short stripes under long output stalls, with TIDs reused at once."""
-    # Two stripes from an idle engine take pipelines 0 and 1, of one slice
-    # (or at one pipeline a slice, of two slices). Once the held output is
-    # released and the six beats that the egress holds for a slice have
-    # left, their beats alternate.
+    # Two stripes from an idle engine take pipelines 0 and 1. With two
+    # pipelines a slice they share slice 0, and once the held output is
+    # released and the six beats that the egress holds for the slice have
+    # left, their beats alternate. With one pipeline a slice they lie in
+    # slices 0 and 1, whose order at the output the interface leaves free,
+    # so no turns are checked there.
     stream = [stall(0), ready(READY_HOLD, low_min=900)]
     stream += stripe(rng, 0, 1) + stripe(rng, 1, 1)
-    stream.append(turns(0, 1, 6, 6))
+    if pipes > model.NUM_SLICES:
+        stream.append(turns(0, 1, 6, 6))
     stream.append(wait_output(0, 2, 2 * model.OUT_BEATS))
     stream.append(ready(READY_HOLD, low_min=400))
     words = random_tables(rng, max_bands=2, radii=[rng.randint(0, 3) for _ in range(256)])
