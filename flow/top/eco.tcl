@@ -22,6 +22,182 @@ read_spef $build_dir/5_route.spef
 stage_summary 5_2_eco_before
 
 # ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+
+# Routed, the trunk reaches the slice pins up to 10 ps apart, and the top's
+# registers end up about 14 ps ahead of the aim that the tree step met on
+# estimated wires. Clock buffers therefore take a slower threshold in their
+# own footprint, which moves no wire: first the own trunk buffers of each
+# early slice pin, then the register trees until they reach the aim again.
+# Each swap is timed on the extracted wires before the next.
+set pin_tolerance      2.0
+set threshold_ladder   {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R}
+
+proc swap_clock_buffer {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no cell $master_name"
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch false
+  if {![$inst swapMaster $master]} {
+    error "eco: [$inst getName] cannot take $master_name"
+  }
+  $inst setDoNotTouch $held
+}
+
+proc slower_threshold {master_name} {
+  set at [lsearch -exact $::threshold_ladder $master_name]
+  if {$at < 0 || $at == [llength $::threshold_ladder] - 1} {
+    return ""
+  }
+  lindex $::threshold_ladder [expr {$at + 1}]
+}
+
+# The slice pin's driver and the trunk buffers that feed it alone
+proc own_trunk_buffers {slice} {
+  set buffers {}
+  set net [[[ord::get_db_block] findITerm $slice/clk] getNet]
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || ![string match clktrunk_* [$driver getName]]} {
+      break
+    }
+    if {[llength $buffers] > 0 && $loads > 1} {
+      break
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+
+set pin_swaps 0
+set latest_pin [tcl::mathfunc::max {*}[lmap slice [slices] {clock_arrival $slice/clk SS}]]
+foreach slice [slices] {
+  foreach inst [own_trunk_buffers $slice] {
+    while {$latest_pin - [set arrival [clock_arrival $slice/clk SS]] > $pin_tolerance} {
+      set master_name [[$inst getMaster] getName]
+      set slower [slower_threshold $master_name]
+      if {$slower eq ""} {
+        break
+      }
+      swap_clock_buffer $inst $slower
+      if {abs([clock_arrival $slice/clk SS] - $latest_pin) >= $latest_pin - $arrival} {
+        swap_clock_buffer $inst $master_name
+        break
+      }
+      incr pin_swaps
+    }
+  }
+}
+
+# Each register tap, and each clock gate tap, then brings its registers to
+# the aim with the buffers that all of them pass: the delay buffers on the
+# tap's net, then the tap's own buffer. A swap that leaves the group farther
+# from the aim is taken back.
+proc series_buffers {tap} {
+  set buffers {}
+  set net [[$tap findITerm Y] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm getInst
+    }]
+    if {[llength $loads] != 1 || ![string match clkdelay_* [[lindex $loads 0] getName]]} {
+      break
+    }
+    lappend buffers [lindex $loads 0]
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  lappend buffers $tap
+}
+
+# Register clock pins behind a net, through buffers and clock gates
+proc clock_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name]} {
+      lappend found "[$inst getName]/CLK"
+    } elseif {[string match ICG* $master_name]} {
+      lappend found {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[regexp {^(BUF|INV)} $master_name]} {
+      lappend found {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+proc mean_sink_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin SS]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+set register_aim [expr {[mean_slice_arrival SS] + [dict get $slice_insertion SS]}]
+set tree_swaps 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match clktrunk_* [$inst getName]]} {
+    continue
+  }
+  set trunk_loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clktrunk_* [$load getName]] || [[$load getMaster] isBlock]} {
+      incr trunk_loads
+    }
+  }
+  if {$trunk_loads > 0} {
+    continue
+  }
+  set registers [clock_sinks [[$inst findITerm Y] getNet]]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  foreach buffer [series_buffers $inst] {
+    set gap [expr {$register_aim - [mean_sink_arrival $registers]}]
+    if {$gap <= $pin_tolerance} {
+      break
+    }
+    set master_name [[$buffer getMaster] getName]
+    if {![string match *_75t_L $master_name]} {
+      break
+    }
+    swap_clock_buffer $buffer [string map {_75t_L _75t_R} $master_name]
+    if {abs($register_aim - [mean_sink_arrival $registers]) >= $gap} {
+      swap_clock_buffer $buffer $master_name
+      break
+    }
+    incr tree_swaps
+  }
+}
+puts [format "eco: %d trunk buffer swaps, %d tree buffer swaps, pins %.1f to %.1f ps, registers %.1f ps against an aim of %.1f ps at SS" \
+  $pin_swaps $tree_swaps \
+  [tcl::mathfunc::min {*}[lmap slice [slices] {clock_arrival $slice/clk SS}]] \
+  [tcl::mathfunc::max {*}[lmap slice [slices] {clock_arrival $slice/clk SS}]] \
+  [mean_clock_arrival clk SS] $register_aim]
+clock_report 5_2_eco_clock
+
+# ----------------------------------------------------------------------------
 # Pins of each net before the repair
 # ----------------------------------------------------------------------------
 
