@@ -394,8 +394,8 @@ way that keeps the slew at the end of each wire under its limit. The pin on
 the middle row, which has no spine wire to cover, gets its two spine buffers
 beside the centre, and delay buffers in front of the earlier pins take up the
 difference that the wires leave. The trunk's nets are routed at double width
-and spacing. No cell of the trunk is changed after it is built, so the B0 ECO
-keeps it as it is.
+and spacing. After routing, only the threshold of some trunk buffers changes
+(see below), and the B0 ECO keeps the trunk as it is.
 
 The top's registers hang on taps of the trunk. They are grouped by the
 100 um square they stand in (small groups join the nearest large one), and
@@ -430,6 +430,20 @@ R29, +20.6 ps in sign-off's timing of R31), because the top's repair now
 works on sign-off's timing and no longer pads the input paths' hold, which
 took part of the 22 ps of R24. The clock report of the tree step and of the
 routed top gives the figures at SS and FF (see Runs).
+
+The tree step balances on estimated wires. Routed and extracted, the trunk
+reached the slice pins about 10 ps later than estimated and 9.6 ps apart,
+and the register trees about 6 ps sooner, so the top's registers lay 14 ps
+ahead of their aim and one slice's registers 22.7 ps behind the top's
+(record R36). The ECO stage of the routed top therefore balances the clock
+again on its own extraction, with threshold swaps only, which keep every
+footprint and wire. Each slice pin more than 2 ps ahead of the latest first
+takes slower thresholds on its own trunk buffers (SLVT to LVT to RVT, the
+driver first), and then each tap brings its registers to the aim by turning
+its series buffers (its delay buffers, then the tap buffer) from LVT to RVT.
+A swap that leaves a pin or a group farther from its aim is taken back.
+The swaps move the latest slice pin by less than 1 ps, so the trunk bound
+above stays missed by the same 9 ps (record R43).
 
 Clock gating uses one wrapper, dof_clock_gate, an integrated clock gate whose test
 enable is scan_en. It gates the table sets, the FIFOs and each pipeline stage
