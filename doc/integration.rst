@@ -291,10 +291,16 @@ signoff-b0).
 Status
 ======
 
-Both levels are signed off at both steppings: dof_slice and dof_top at A0
-(SIGNOFF PASS, R35), and dof_slice and dof_top at B0 (SIGNOFF PASS, R37 and
-R38). Figures that rest on the SRAM's typical-only timing model are
-estimates. No release run has been made.
+Release 1.0 (tag v1.0) is signed off at both levels and both steppings
+with the release bars (SIGNOFF PASS, R41), and the figures of these notes
+are those of release 1.0. Figures that rest on the SRAM's typical-only
+timing model are estimates. make signoff wrote the hand-off views of all
+four folders, with 11 views each, at the end of R41. They have not been
+written from a clean checkout.
 
-make handoff was run on the build of those runs and wrote all four folders
-with 11 views each (R40). It has not been run from a clean checkout.
+After the release, the ECO stage of the routed top balances the clock again
+on its own extraction (R43). On main the slice clk pins lie 3.2 ps apart
+(245.3 to 248.5 ps at SS), and the top's mean register arrival is 571.7 ps
+(SS, flat), within 6.4 ps of every slice's. The slice is unchanged. The top of
+main has not had its whole sign-off runs, and its hand-off views have not
+been written.

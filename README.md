@@ -12,15 +12,24 @@ top level (`dof_top`). The design targets ASAP7 at 1.42 GHz (A0), and
 
 ![Routed slice: pipeline 0 blue, pipeline 1 green, table sets orange, macros dark grey, M6 bands kept for the top yellow](doc/images/dof_slice_route.png)
 
-**Status: A0 and B0 are signed off at both levels.** One `make signoff` on an
-empty build folder (run R35, commit 975156b, 2 h 38 min) rebuilt both levels
-to GDS and gave SIGNOFF PASS for dof_slice and dof_top, with every own check
-passing. Its B0 slice run failed on the power workload's clock period; with
-that fixed (commit c5d9eb0) the slice's whole B0 run passed (R37) and the
-top's whole B0 run gave SIGNOFF PASS as well (R38). Release 1.0 has not been made:
-a release run compares its figures with runs/signoff.csv, which these runs
-have just written, and `make release` has not been run. The figures below
-come from the runs named in each row; their commits are in the runs table.
+**Status: release 1.0 is made (tag v1.0, commit 0225040).** At that commit,
+`make signoff SIGNOFF_RELEASE=--release` (run R41) ran every level's whole
+sign-off with the release bars and gave SIGNOFF PASS for dof_slice and
+dof_top at A0 and at B0, each run's figures within 2% of runs/signoff.csv,
+with every own check passing and the hand-off views written, in 4 h 36 min (16,590 s).
+It ran on the build folder of R35 to R38 on the same machine, whose stages
+matched the committed files, so it rebuilt no layout. A run that had started
+before it was stopped, after its B0 slice run had been ended by a lack of
+memory (see R41).
+
+Since the release, main holds a stronger tables test (R42) and a clock
+balance in the ECO stage of the routed top (R43), which brings every slice's
+registers within 6.4 ps of the top's at SS. The slice's layout is that of
+release 1.0. The top's layout is not: its own checks, flat timing, the B0
+round's checks and sign-off's slack check pass on it, but **its whole
+sign-off runs at A0 and B0 have not been made, so dof_top on main is not
+signed off.** The figures below come from the runs named in each row, and
+their commits are in the runs table.
 
 ## Targets and results
 
@@ -30,11 +39,11 @@ IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, dof_slice A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R35 |
-| Whole sign-off, dof_top A0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels included) | R35 |
-| Whole sign-off, dof_slice B0 (675 ps) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R37 |
-| Whole sign-off, dof_top B0 (675 ps) | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels and the 710 Mpix/s goal included) | R38 |
-| make signoff, A0 and B0 of both levels | within 6 h | 2 h 38 min for the A0 runs, with the slice built 5 min before; the B0 slice run failed there and was rerun (42 min), and the B0 top ran by hand (2 h 9 min): 4 h 21 min of wall time from the empty build in all. One run in the present order (B0 top after A0 top, then the hand-off) is estimated at about 5 h and has not been made in one piece | R35, R37, R38 |
+| Whole sign-off, dof_slice A0, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (record included) | R41 |
+| Whole sign-off, dof_top A0, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels and record included) | R41 |
+| Whole sign-off, dof_slice B0 (675 ps), release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (record included) | R41 |
+| Whole sign-off, dof_top B0 (675 ps), release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (levels, record and the 710 Mpix/s goal included) | R41 |
+| make signoff, A0 and B0 of both levels | within 6 h | 4 h 36 min (16,590 s) in one piece with the release bars, on a build whose layouts were up to date (R35 built them from an empty folder in 2 h 38 min) | R41 |
 | Sustained rate (FIGURE mpix_per_s, 704 ps) | at least 681 Mpix/s | 743.6 Mpix/s | R35 |
 | B0 sustained rate at 675 ps | at least 710 Mpix/s | 775.5 Mpix/s (743.6 scaled by the periods) | R38 |
 | Slice setup / hold, func SS | at least 0 | A0 +23.9 / +23.1 ps; B0 +16.2 / +21.9 ps | R35, R37 |
@@ -50,43 +59,44 @@ IR drop) are estimates.
 | Slice static IR drop, sign-off | at most 1.0% | A0 0.32% (170.5 mW), B0 0.33% (174.9 mW) | R35, R37 |
 | Top static IR drop, sign-off, VDD / VSS | at most 1.5% | A0 0.48% / 0.50% at 1,032 mW with the slices counted; B0 0.49% / 0.52% at 1,059 mW | R35, R38 |
 | Top grid drop at the slices, own check, VDD / VSS | at most 1.5%, with the slice's own at most 2.5% | 0.47% / 0.41%; 0.79% / 0.73% with the slice's | R35, make slice-drop-top |
-| Flat timing across both levels, func SS setup, hold SS / FF | at least 0 | +17.5 ps; +26.4 / +7.7 ps | R35, make flat-timing |
-| Flat timing, shift SS setup | at least 0 | +1,272.8 ps | R35 |
-| Slice clock pins' spread, SS / FF | at most 20 ps | 10.4 / 9.6 ps | R36, make clock-report |
-| Largest slice register mean against the top's, SS / FF | at most 20 ps | 22.7 ps (missed, pending) / 15.8 ps | R36 |
-| Top clock at the slice pins, routed, SS / FF | bound 239 ps at SS | 238.2 to 247.8 / 172.3 to 181.0 ps | R29 (same layout in R35) |
+| Flat timing across both levels, func SS setup, hold SS / FF | at least 0 | release 1.0 +17.5 ps; +26.4 / +7.7 ps. Main +23.4 ps; +26.4 / +10.1 ps | R35, R43 |
+| Flat timing, shift SS setup | at least 0 | release 1.0 +1,272.8 ps, main +1,224.6 ps | R35, R43 |
+| Slice clock pins' spread, SS / FF | at most 20 ps | release 1.0 10.4 / 9.6 ps, main 3.2 / 5.0 ps | R36, R43 |
+| Largest slice register mean against the top's, SS / FF | at most 20 ps | release 1.0 22.7 ps (missed) / 15.8 ps, main 6.4 / 10.2 ps | R36, R43 |
+| Top clock at the slice pins, routed, SS | bound 239 ps | release 1.0 238.2 to 247.8 ps, main 245.3 to 248.5 ps (missed by 9 ps in both) | R29, R43 |
 | SLVT share, routed | at most 32% | slice 11.7% (B0 11.5%), top 6.7% | R16, R28, R29 |
-| B0 instances touched | at most 5% | slice 4 of 59,182, top 1 of 17,320 | R35 (rounds of R28, R32) |
-| Top standard cells, routed | | 17,313 (9,099 from synthesis) | R29 |
+| B0 instances touched | at most 5% | slice 4 of 59,182; top 1 of 17,320 at release 1.0, 15 of 17,339 on main | R35, R43 |
+| Top standard cells, routed | | 17,313 at release 1.0 (9,099 from synthesis), 17,332 on main | R29, R43 |
 | Die area, slice / top | at most 74,000 / 533,200 um2 | 73,961 / 533,117 um2 | R35 |
 | Equivalence of the final netlists and both B0 rounds to the RTL | proved | proved | R35 |
-| Hand-off views, A0 and B0 of both levels | built | 4 folders of 11 views, with manifests | R40 |
-| Bench runs together | under 40 s | 32.5 s at a load of about 11 | R39 |
-| CI on a clean checkout | passes, aim 30 minutes | passed in 18 min (.ci/run on a clean clone of commit 6e8af7e, empty HOME); the last landing passed in 21 min | R39 |
+| Hand-off views, A0 and B0 of both levels | built | 4 folders of 11 views, with manifests, at release 1.0 | R40, R41 |
+| Bench runs together, sign-off's bench check | under 40 s | 35.4 s at a load of about 11 (R42); 40 s and 41 s in the CI run of commit 360b022 | R42 |
+| Top mutants caught, all / control logic | at least 85% / 70% | 28 of 30 / 20 of 20; survivors 19 and 25, both proved to change no output | R42 |
+| CI on a clean checkout | passes, aim 30 minutes | passed in 21 min 18 s (.ci/run on a clean clone of commit 360b022, empty HOME) | R43 |
 
 ## Open items
 
-The open items stand in signoff/pending with their figures, or are listed
-here:
+The open items are listed here. signoff/pending holds no row on main.
 
-- Release 1.0 is not made. `make release` runs every level's whole sign-off
-  with the release bars and needs about 5 hours; no run of it has been made.
-- clock_offset_ss (pending): u_slice4's registers lie 22.7 ps after the top's
-  at SS, against the 20 ps limit, because the top's taps reach 311 ps behind
-  the slice pins where the slices' registers reach 325 ps (R36). The trunk's
-  farthest pin, at 247.8 ps (SS), is 9 ps over the specification's bound.
+- dof_top on main is not signed off. The clock balance of R43 changed its
+  A0 layout and its B0 round, and their whole sign-off runs, flat B0 timing
+  and hand-off views have not been made. Release 1.0 holds the signed-off
+  top, whose slice offset of 22.7 ps at SS missed the project's 20 ps limit
+  (clock_offset_ss, then on the pending list).
+- The trunk's farthest slice pin lies at 248.0 ps in release 1.0 and at
+  248.5 ps on main (SS, flat), about 9 ps over the specification's bound of
+  239 ps.
+- R43 costs the top's own timing against the slice views 15 ps of setup at
+  A0 (+28.2 ps) and 3.5 ps of hold at FF (+6.4 ps), on input paths from
+  m_axis_tready, and 1.6 ps of setup at B0 (+19.0 ps).
 - The top's 3,325 hold buffers were not cut further.
-- The top's mutant 100 (a kernel word's write enable stuck on, control logic)
-  survives the bench; the mutants check passes at 28 of 30 and 19 of 20
-  (R39). The top's two earlier survivors and the slice's are proved to change
-  no output.
-- The six-pipeline bench (make bench-p1) fails test=handover ("TID 1 sent
-  twice in a row"), whose vectors assume two pipelines a slice (R39).
-- The bench's time was measured at a load of about 11, not at R34's 18.
-- make handoff has not run from an empty build folder; it was run on the
-  build of R35 to R38 and wrote all four folders (R40).
-- An earlier hand-off attempt was discarded. The 20 ps clock limits of R36
-  were added after the own checks of R35 ran.
+- Sign-off's bench check took 40 s and 41 s in the CI run of 360b022 under
+  load, at its 40 s note. make bench, which compiles with -Os, takes about
+  54 s.
+- make signoff has not run from an empty build folder since R35, and make
+  handoff not at all from one.
+- In R42, the slice's mutation run and gate-level simulation were not
+  repeated, and no mutant bench was built at six pipelines.
 
 ## Using the repository
 
