@@ -146,4 +146,14 @@ $(TOP)/views/dof_top.%: $(TOP)/6_final.%
 
 views-top: $(TOP_VIEWS)
 
+# The routed top is built on the slice's own views. Where they don't exist
+# yet, this make file took the stand-in abstract, so the slice is built first
+# and the top in a make of its own, which reads the slice's views.
+ifneq ($(wildcard $(SLICE)/views/dof_slice.lef),)
 final-top: $(TOP)/6_final.gds $(TOP_VIEWS)
+else
+final-top:
+	@echo "final-top: the slice's views are not built yet, so the slice goes first"
+	$(MAKE) --no-print-directory final-slice
+	$(MAKE) --no-print-directory final-top
+endif
