@@ -272,7 +272,7 @@ ci-function-slice:
 	signoff run signoff/dof_slice.toml --only lock,design,bench,coverage --out build/signoff/ci-dof_slice-function
 
 ci-function-own:
-	$(MAKE) xcheck check-xcheck-fault check-cell-drop-fault
+	$(MAKE) xcheck check-xcheck-fault check-cell-drop-fault check-schedule
 	$(MAKE) -j2 proofs
 	$(MAKE) check-proof-fault
 
@@ -751,22 +751,25 @@ signoff-top:
 # check and its damaged-input run, on the routed databases. From a clean
 # checkout every stage is built; in a used tree the input records rebuild what
 # changed. Each step runs in a make of its own, since the top's make file
-# reads the slice's views. Steps that share nothing run side by side
-# (SIGNOFF_JOBS of them), each whole run on SIGNOFF_CORES cores:
+# reads the slice's views:
 #
 #   final-slice -> signoff-slice ----------------------> signoff-top -> drop-checks
-#               -> final-top -> own-checks                 |
-#               -> b0-slice -> signoff-slice-b0 ---------------------> signoff-top-b0
-#                           -> b0-top (after final-top) -> b0-checks      ^ (after b0-top)
-#                                                                           -> handoff
+#               -> final-top -> own-checks                 ^ (after final-top)
+#               -> b0-slice -> signoff-slice-b0 ---------> signoff-top-b0 -> handoff
+#                           -> b0-top (after final-top) -> b0-checks  ^ (after b0-top)
 #
 # The top's levels check reads the slice's whole run, so each top run waits
-# for its slice's. A whole run of the top holds about 20 GB in its own
-# process, so the two top runs go one after the other. A failed step stops
-# only the steps that wait for it, and the target fails if any step fails.
-# Each step's log and time stand in build/signoff-steps.
-SIGNOFF_JOBS   ?= 5
-SIGNOFF_STEPS  := build/signoff-steps
+# for its slice's. scripts/signoff_schedule.py starts each step once the
+# steps that it waits for have passed and its planning figure of peak memory
+# (flow/signoff_steps.tsv, with the cores it takes) fits beside the running
+# steps' into the memory that the machine had free at the start, less
+# SIGNOFF_RESERVE_GB. A failed step stops only the steps that wait for it,
+# and the target fails if any step fails. Each step's log, and a table of
+# each step's start, time and sampled peak memory, stand in
+# build/signoff-steps.
+SIGNOFF_STEPS      := build/signoff-steps
+SIGNOFF_TABLE      := flow/signoff_steps.tsv
+SIGNOFF_RESERVE_GB ?= 3
 SIGNOFF_CHECKS := check-route-slice check-route-top check-flow-slack check-floorplan \
                   flat-timing clock-report equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top \
                   check-floorplan-fault check-flat-fault check-clock-fault check-equiv-fault \
@@ -775,7 +778,7 @@ SIGNOFF_CHECKS := check-route-slice check-route-top check-flow-slack check-floor
 SIGNOFF_DROP   := cell-drop-top slice-drop-top check-slice-drop-fault
 SIGNOFF_B0     := b0-check-slice b0-equiv-rtl b0-equiv-a0 b0-check-top b0-equiv-top-rtl b0-equiv-top-a0
 
-.PHONY: own-checks drop-checks b0-checks
+.PHONY: own-checks drop-checks b0-checks check-schedule
 
 # $(1) name, $(2) targets run one after another, each to its end
 define signoff_chain
@@ -792,51 +795,27 @@ $(eval $(call signoff_chain,own-checks,$(SIGNOFF_CHECKS)))
 $(eval $(call signoff_chain,drop-checks,$(SIGNOFF_DROP)))
 $(eval $(call signoff_chain,b0-checks,$(SIGNOFF_B0)))
 
-# $(1) step, $(2) steps it waits for
-define signoff_step
-$(SIGNOFF_STEPS)/$(1): $(addprefix $(SIGNOFF_STEPS)/,$(2))
-	@echo "==== signoff step $(1) started at $$$$(date -u +%H:%M:%S)"
-	@start=$$$$(date +%s); \
-	if $$(MAKE) -j1 --no-print-directory $(1) FLAT_TOP=routed > $$@.log 2>&1; then \
-	  echo "==== signoff step $(1) passed in $$$$(( $$$$(date +%s) - start )) s"; touch $$@; \
-	else \
-	  echo "==== signoff step $(1) FAILED after $$$$(( $$$$(date +%s) - start )) s (log $$@.log):"; \
-	  tail -n 15 $$@.log; exit 1; \
-	fi
-endef
-
-$(eval $(call signoff_step,final-slice,))
-$(eval $(call signoff_step,final-top,final-slice))
-$(eval $(call signoff_step,signoff-slice,final-slice))
-$(eval $(call signoff_step,b0-slice,final-slice))
-$(eval $(call signoff_step,signoff-slice-b0,b0-slice))
-$(eval $(call signoff_step,b0-top,final-top b0-slice))
-$(eval $(call signoff_step,b0-checks,b0-top))
-$(eval $(call signoff_step,own-checks,final-top))
-$(eval $(call signoff_step,signoff-top,final-top signoff-slice))
-$(eval $(call signoff_step,signoff-top-b0,b0-top signoff-slice-b0 signoff-top))
-$(eval $(call signoff_step,drop-checks,signoff-top))
-$(eval $(call signoff_step,handoff,signoff-top-b0))
-
-SIGNOFF_ALL := final-slice final-top signoff-slice b0-slice signoff-slice-b0 b0-top b0-checks \
-               own-checks signoff-top signoff-top-b0 drop-checks handoff
-
 signoff:
 	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS)
-	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix $(SIGNOFF_STEPS)/,$(SIGNOFF_ALL)) || status=1; \
+	@status=0; \
+	python3 scripts/signoff_schedule.py --table $(SIGNOFF_TABLE) --out $(SIGNOFF_STEPS) \
+	  --reserve-gb $(SIGNOFF_RESERVE_GB) --make "$(MAKE)" -- \
+	  SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) || status=1; \
 	for design in dof_slice dof_top dof_slice_b0 dof_top_b0; do \
 	  verdict=$$(grep -so '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$$design.log | tail -n 1 || true); \
 	  echo "$$design: $${verdict:-no verdict}"; \
 	done; \
-	missing=""; \
-	for step in $(SIGNOFF_ALL); do test -f $(SIGNOFF_STEPS)/$$step || missing="$$missing $$step"; done; \
-	echo "signoff: $$(( $$(date +%s) - start )) s"; \
-	if [ $$status -ne 0 -o -n "$$missing" ]; then \
-	  echo "signoff: NOT SIGNED OFF, failed or not run:$$missing"; \
+	if [ $$status -ne 0 ]; then \
+	  echo "signoff: NOT SIGNED OFF: see the steps that failed or were not run above"; \
 	  exit 1; \
 	fi; \
 	echo "signoff: every level SIGNOFF PASS and every own check passed"
+
+# The scheduler on a table of short stand-in steps (tests/schedule): the
+# steps must keep to the memory plan and the order, and a failed step must
+# leave the steps that wait for it unrun.
+check-schedule:
+	python3 tests/schedule/check_schedule.py
 
 # ============================================================================
 # B0 timing ECO
