@@ -31,11 +31,11 @@ dof_top,core_area_um2,526823
 dof_top,die_area_um2,533118
 dof_top,excepted_endpoints,64
 dof_top,exceptions,10
-dof_top,hold_slack_ns,0.009923
+dof_top,hold_slack_ns,0.006424
 dof_top,max_delays_ns,5.704
 dof_top,period_ns,0.704
 dof_top,power_mw,1032.45
-dof_top,setup_slack_ns,0.043308
+dof_top,setup_slack_ns,0.02821
 dof_top,synth_cells,9300
 dof_top,timed_endpoints,16820
 dof_top,wire_length_um,463937
