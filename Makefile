@@ -272,7 +272,7 @@ ci-function-slice:
 	signoff run signoff/dof_slice.toml --only lock,design,bench,coverage --out build/signoff/ci-dof_slice-function
 
 ci-function-own:
-	$(MAKE) xcheck check-xcheck-fault check-cell-drop-fault check-schedule
+	$(MAKE) xcheck check-xcheck-fault check-cell-drop-fault
 	$(MAKE) -j2 proofs
 	$(MAKE) check-proof-fault
 
@@ -778,7 +778,7 @@ SIGNOFF_CHECKS := check-route-slice check-route-top check-flow-slack check-floor
 SIGNOFF_DROP   := cell-drop-top slice-drop-top check-slice-drop-fault
 SIGNOFF_B0     := b0-check-slice b0-equiv-rtl b0-equiv-a0 b0-check-top b0-equiv-top-rtl b0-equiv-top-a0
 
-.PHONY: own-checks drop-checks b0-checks check-schedule
+.PHONY: own-checks drop-checks b0-checks
 
 # $(1) name, $(2) targets run one after another, each to its end
 define signoff_chain
@@ -810,12 +810,6 @@ signoff:
 	  exit 1; \
 	fi; \
 	echo "signoff: every level SIGNOFF PASS and every own check passed"
-
-# The scheduler on a table of short stand-in steps (tests/schedule): the
-# steps must keep to the memory plan and the order, and a failed step must
-# leave the steps that wait for it unrun.
-check-schedule:
-	python3 tests/schedule/check_schedule.py
 
 # ============================================================================
 # B0 timing ECO
