@@ -776,7 +776,8 @@ SIGNOFF_CHECKS := check-route-slice check-route-top check-flow-slack check-floor
                   check-xcheck-fault check-scan-fault check-cell-drop-fault check-b0-fault \
                   check-handoff-fault check-handoff-sdc-fault
 SIGNOFF_DROP   := cell-drop-top slice-drop-top check-slice-drop-fault
-SIGNOFF_B0     := b0-check-slice b0-equiv-rtl b0-equiv-a0 b0-check-top b0-equiv-top-rtl b0-equiv-top-a0
+SIGNOFF_B0     := b0-check-slice b0-equiv-rtl b0-equiv-a0 b0-check-top b0-equiv-top-rtl b0-equiv-top-a0 \
+                  flat-timing-b0 clock-report-b0
 
 .PHONY: own-checks drop-checks b0-checks
 

@@ -196,3 +196,72 @@ b0-equiv-top-a0: $(B0_EQUIV_TOP_A0)/in/ref.v $(B0_EQUIV_TOP_A0)/in/netlist.v too
 
 b0-signoff-top: $(B0_TOP_ROUND)/round.def $(B0_TOP_ROUND)/round.gds $(B0_VIEW_LIBS)
 	signoff run signoff/dof_top_b0.toml --only slack,electrical,clocks,frozen --out $(B0_TOP_SIGNOFF)
+
+# ----------------------------------------------------------------------------
+# Flat timing of B0 at 675 ps
+# ----------------------------------------------------------------------------
+
+.PHONY: flat-timing-b0 clock-report-b0
+
+# Both rounds' netlists with their own extraction, in the sessions of the A0
+# flat timing, with func mode at the B0 period
+FLAT_B0 := build/flat-b0
+
+flat_b0_inputs = $(B0_TOP_ROUND)/round.v $(B0_TOP_ROUND)/round.spef $(B0_ROUND)/round.v $(B0_ROUND)/round.spef \
+  scripts/flat_session.tcl
+flat_b0_env = MODE=$(1) CORNER=$(2) PERIOD=$(B0_PERIOD) LIB_FILES="$(LIB_FILES_$(2))" MACRO_LIB=$(MACRO_LIB) \
+  TOP_NETLIST=$(B0_TOP_ROUND)/round.v TOP_SPEF=$(B0_TOP_ROUND)/round.spef TOP_SDC=constraints/dof_top_$(1).sdc \
+  SLICE_NETLIST=$(B0_ROUND)/round.v SLICE_SPEF=$(B0_ROUND)/round.spef SLICE_SDC=constraints/dof_slice_$(1).sdc \
+  TOP_STAGE="B0 round, routed, extracted"
+
+$(FLAT_B0)/reports/%/summary.rpt $(FLAT_B0)/reports/clock_%/clock.rpt: THREADS := $(FLAT_THREADS)
+
+# $(1) session, $(2) mode, $(3) corner
+define flat_b0_session
+$(FLAT_B0)/reports/$(1)/summary.rpt: $(flat_b0_inputs) scripts/flat_timing.tcl constraints/dof_top_$(2).sdc \
+                                     constraints/dof_slice_$(2).sdc
+	@mkdir -p $$(@D) $(FLAT_B0)/logs
+	$$(call flat_b0_env,$(2),$(3)) OUT_DIR=$$(@D) $$(FLAT_RUN) scripts/flat_timing.tcl 2>&1 \
+	  | tee $(FLAT_B0)/logs/$(1).log
+endef
+
+$(eval $(call flat_b0_session,func_ss,func,SS))
+$(eval $(call flat_b0_session,func_ff,func,FF))
+$(eval $(call flat_b0_session,shift_ss,shift,SS))
+$(eval $(call flat_b0_session,shift_ff,shift,FF))
+
+# $(1) setup or hold, $(2) mode, $(3) corner
+flat_b0_check = python3 scripts/check_flow_slack.py flat_b0_$(1)_$(2)_$(3) $(FLAT_B0)/reports/$(2)_$(3)/summary.rpt \
+  "Worst $(1) slack, $(2) $(subst ss,SS,$(subst ff,FF,$(3)))"
+
+flat-timing-b0: $(foreach session,$(FLAT_SESSIONS),$(FLAT_B0)/reports/$(session)/summary.rpt)
+	@status=0; \
+	$(call flat_b0_check,setup,func,ss) || status=1; \
+	$(call flat_b0_check,hold,func,ss) || status=1; \
+	$(call flat_b0_check,hold,func,ff) || status=1; \
+	$(call flat_b0_check,setup,shift,ss) || status=1; \
+	$(call flat_b0_check,hold,shift,ss) || status=1; \
+	$(call flat_b0_check,hold,shift,ff) || status=1; \
+	exit $$status
+
+# $(1) session, $(2) corner
+define clock_b0_session
+$(FLAT_B0)/reports/clock_$(1)/clock.rpt: $(flat_b0_inputs) scripts/clock_report.tcl constraints/dof_top_func.sdc \
+                                         constraints/dof_slice_func.sdc
+	@mkdir -p $$(@D) $(FLAT_B0)/logs
+	$$(call flat_b0_env,func,$(2)) CLOCK_SKEW_LIMIT=$$(CLOCK_SKEW_LIMIT) OUT_DIR=$$(@D) \
+	  $$(FLAT_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLAT_B0)/logs/clock_$(1).log
+endef
+
+$(eval $(call clock_b0_session,ss,SS))
+$(eval $(call clock_b0_session,ff,FF))
+
+clock-report-b0: $(FLAT_B0)/reports/clock_ss/clock.rpt $(FLAT_B0)/reports/clock_ff/clock.rpt
+	@status=0; \
+	for corner in ss ff; do \
+	  python3 scripts/check_flow_slack.py clock_b0_spread_$$corner $(FLAT_B0)/reports/clock_$$corner/clock.rpt \
+	    "Pin spread margin, $$(echo $$corner | tr a-z A-Z)" || status=1; \
+	  python3 scripts/check_flow_slack.py clock_b0_offset_$$corner $(FLAT_B0)/reports/clock_$$corner/clock.rpt \
+	    "Slice offset margin, $$(echo $$corner | tr a-z A-Z)" || status=1; \
+	done; \
+	exit $$status
