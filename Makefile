@@ -769,7 +769,7 @@ signoff-top:
 # build/signoff-steps.
 SIGNOFF_STEPS      := build/signoff-steps
 SIGNOFF_TABLE      := flow/signoff_steps.tsv
-SIGNOFF_RESERVE_GB ?= 3
+SIGNOFF_RESERVE_GB ?= 2.5
 SIGNOFF_CHECKS := check-route-slice check-route-top check-flow-slack check-floorplan \
                   flat-timing clock-report equiv-slice equiv-top xcheck scan-flush-slice scan-flush-top \
                   check-floorplan-fault check-flat-fault check-clock-fault check-equiv-fault \

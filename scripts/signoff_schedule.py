@@ -17,9 +17,9 @@ With nothing running, the first ready step starts in any case, so a step
 whose figure is larger than the whole budget runs alone. Ready steps are
 taken in the table's order.
 
-Every few seconds the resident memory of each running step's processes
-(its process session and every descendant) is summed, and the step's peak
-is kept. OUT/steps.tsv gets a row for each step: when it started, its time,
+Every few seconds the proportional set size of each running step's
+processes (its process session and every descendant) is summed, and the
+step's peak is kept. OUT/steps.tsv gets a row for each step: when it started, its time,
 its sampled peak, its planning figure and its result. A step that fails
 leaves the steps that wait for it unrun; the others go on. The exit status
 is 0 only if every step passed.
@@ -98,8 +98,7 @@ def read_table(path):
 
 
 def process_table():
-    """pid -> (ppid, sid, rss bytes) for every process that can be read."""
-    page = os.sysconf("SC_PAGE_SIZE")
+    """pid -> (ppid, sid) for every process that can be read."""
     table = {}
     for entry in os.listdir("/proc"):
         if not entry.isdigit():
@@ -107,28 +106,42 @@ def process_table():
         try:
             with open(f"/proc/{entry}/stat") as stat:
                 text = stat.read()
-            with open(f"/proc/{entry}/statm") as statm:
-                rss_pages = int(statm.read().split()[1])
-        except (OSError, IndexError, ValueError):
+        except OSError:
             continue
         # The command name may hold spaces: the fields follow its last ')'.
         fields = text[text.rfind(")") + 2:].split()
-        table[int(entry)] = (int(fields[1]), int(fields[3]), rss_pages * page)
+        table[int(entry)] = (int(fields[1]), int(fields[3]))
     return table
 
 
-def tree_rss(root, table):
-    """Summed resident memory of the root's session and descendants."""
+def proportional_size(pid):
+    """Proportional set size in bytes, which shares a page among its users."""
+    try:
+        with open(f"/proc/{pid}/smaps_rollup") as rollup:
+            for line in rollup:
+                if line.startswith("Pss:"):
+                    return int(line.split()[1]) * 1024
+    except OSError:
+        pass
+    return 0
+
+
+def tree_memory(root, table):
+    """Summed memory of the root's session and descendants.
+
+    Forked workers share their parent's pages, so resident sizes would count
+    those pages once for each worker; the proportional size counts them once.
+    """
     children = {}
-    for pid, (ppid, _, _) in table.items():
+    for pid, (ppid, _) in table.items():
         children.setdefault(ppid, []).append(pid)
-    members = {pid for pid, (_, sid, _) in table.items() if sid == root}
+    members = {pid for pid, (_, sid) in table.items() if sid == root}
     todo = [root]
     while todo:
         pid = todo.pop()
         members.add(pid)
         todo.extend(child for child in children.get(pid, []) if child not in members)
-    return sum(table[pid][2] for pid in members if pid in table)
+    return sum(proportional_size(pid) for pid in members if pid in table)
 
 
 def stamp():
@@ -201,7 +214,7 @@ def main():
         lowest_available = min(lowest_available, available_now)
         current = {}
         for name, (proc, _, _) in running.items():
-            current[name] = tree_rss(proc.pid, table)
+            current[name] = tree_memory(proc.pid, table)
             peaks[name] = max(peaks[name], current[name])
 
         # Ended steps.
