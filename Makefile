@@ -741,6 +741,21 @@ check-slice-drop-fault:
 	  --slice-voltage $(SLICE_IR)/VDD.voltage.csv > build/slice_drop_lumped.log
 	grep -q '^SLICE DROP FAIL VDD: top grid' build/slice_drop_lumped.log
 
+# Power by cell group from each whole run's instance table, for the
+# integration notes. The slice adds sign-off's 2.5 mW for each SRAM, and the
+# top leaves its slices out.
+.PHONY: power-breakdown
+
+power-breakdown:
+	@for level in dof_slice dof_slice_b0; do \
+	  echo "$$level:"; \
+	  python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$$level/power/instances.tsv --macro fakeram_256x128=2.5 || exit 1; \
+	done
+	@for level in dof_top dof_top_b0; do \
+	  echo "$$level, own cells:"; \
+	  python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$$level/power/instances.tsv --skip u_slice || exit 1; \
+	done
+
 signoff-slice:
 	$(call signoff_level,dof_slice)
 
