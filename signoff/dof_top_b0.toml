@@ -141,10 +141,12 @@ reason = "scan flops are swapped and chains stitched after placement"
 # Frozen A0 layout
 # ----------------------------------------------------------------------------
 
-# Round 1 swaps the threshold of one cell, which keeps its site, so its fill
-# stands where A0's does and no cell is excepted. A round that adds or resizes
-# cells lays its fill again, and then lists FILLER_* under except with that
-# reason.
+# Round 1 resizes 15 cells on the top with the clock balance, 12 of them by
+# threshold alone. rebuffer2873 is sized up, and the resize puts the wider
+# cell on the next row down (about 1 um west, R0 for MX), so it is the one
+# start cell that moves. Every other cell and the fill keep their places.
 [frozen]
 start  = "build/dof_top/6_final.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["rebuffer2873"]
+reason = "sized up by the B0 timing round and legalized one row lower, 1 um from its A0 site"
