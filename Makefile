@@ -44,18 +44,52 @@ export MACRO_LIB    := $(LIB_DIR)/fakeram_256x128.lib
 export DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # ----------------------------------------------------------------------------
+# Part
+# ----------------------------------------------------------------------------
+
+# PART=p1 builds the derivative with one pipeline a slice. A part's settings
+# file names its levels, which also name its build folders, and holds its
+# floorplan figures for the layout scripts and checks.
+PART          ?= main
+PART_SETTINGS := flow/parts/$(PART).tcl
+ifeq ($(wildcard $(PART_SETTINGS)),)
+$(error PART=$(PART) has no settings file $(PART_SETTINGS))
+endif
+export PART
+
+part_value = $(shell sed -n -E 's/^set[[:space:]]+$(1)[[:space:]]+([^[:space:]]+).*/\1/p' $(PART_SETTINGS))
+
+SLICE_LEVEL     := $(call part_value,slice_level)
+TOP_LEVEL       := $(call part_value,top_level)
+PIPES_PER_SLICE := $(call part_value,pipes_per_slice)
+
+# ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 
+# rtl/ holds the main part. Another part synthesizes a copy of the package
+# with its own pipeline count, generated in its build folder.
+ifeq ($(PART),main)
+PART_PKG     := rtl/dof_pkg.sv
+else
+PART_PKG     := build/rtl_$(PART)/dof_pkg.sv
+endif
+
 TOP_ONLY_RTL := rtl/dof_top.sv rtl/dof_ingress.sv rtl/dof_egress.sv rtl/dof_reset.sv \
                 rtl/dof_sync.sv rtl/dof_skid.sv rtl/dof_relay.sv rtl/dof_fifo.sv
-ALL_RTL      := rtl/dof_pkg.sv $(filter-out rtl/dof_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ALL_RTL      := $(PART_PKG) $(filter-out rtl/dof_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_RTL    ?= $(filter-out $(TOP_ONLY_RTL),$(ALL_RTL))
 TOP_RTL      ?= $(ALL_RTL)
 
-SLICE        := build/dof_slice
-TOP          := build/dof_top
-SLICE_FLOW   := flow/slice/settings.tcl tools/tools.mk $(addprefix tools/hooks/,constraints.tcl routed.tcl views.tcl)
+build/rtl_$(PART)/dof_pkg.sv: rtl/dof_pkg.sv $(PART_SETTINGS)
+	mkdir -p $(@D)
+	sed -E 's/(PIPES_PER_SLICE[[:space:]]*=[[:space:]]*)[0-9]+;/\1$(PIPES_PER_SLICE);/' $< > $@
+	grep -Eq 'PIPES_PER_SLICE[[:space:]]*=[[:space:]]*$(PIPES_PER_SLICE);' $@
+
+SLICE        := build/$(SLICE_LEVEL)
+TOP          := build/$(TOP_LEVEL)
+SLICE_FLOW   := flow/slice/settings.tcl $(PART_SETTINGS) tools/tools.mk \
+                $(addprefix tools/hooks/,constraints.tcl routed.tcl views.tcl)
 SLICE_SDC    := constraints/dof_slice_func.sdc
 PERIOD       ?=
 

@@ -7,8 +7,12 @@
 # Design and kit
 # ----------------------------------------------------------------------------
 
+# The part's own figures, the main part's unless make names another
+set part          [expr {[info exists ::env(PART)] ? $::env(PART) : "main"}]
+source [file join [file dirname [info script]] .. parts $part.tcl]
+
 set design        dof_slice
-set build_dir     build/dof_slice
+set build_dir     build/$slice_level
 set report_dir    $build_dir/reports
 set platform_dir  $::env(PLATFORM_DIR)
 set macro_master  fakeram_256x128

@@ -11,8 +11,12 @@ set design          dof_top
 set slice_master    dof_slice
 set threads         4
 
+# The part's own figures, the main part's unless make names another
 set flow_dir        [file dirname [file normalize [info script]]]
-set build_dir       [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/dof_top"}]
+set part            [expr {[info exists ::env(PART)] ? $::env(PART) : "main"}]
+source [file join $flow_dir .. parts $part.tcl]
+
+set build_dir       [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/$top_level"}]
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
 set lib_dir         $platform_dir/lib/NLDM
 set lef_dir         $platform_dir/lef

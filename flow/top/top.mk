@@ -6,7 +6,7 @@
 .PHONY: floorplan-top place-top irdrop-top layout-top cts-top route-top final-top \
         views-top bumps-top
 
-TOP_FLOW := flow/top/settings.tcl flow/top/scan.tcl $(wildcard tools/hooks/*.tcl)
+TOP_FLOW := flow/top/settings.tcl $(PART_SETTINGS) flow/top/scan.tcl $(wildcard tools/hooks/*.tcl)
 TOP_SDC  := constraints/dof_top_func.sdc
 
 # ----------------------------------------------------------------------------
@@ -23,7 +23,7 @@ TOP_SLICE_LEF := $(TOP)/provisional/dof_slice.lef
 TOP_SLICE_LIB := $(TOP)/provisional/dof_slice_SS.lib
 endif
 
-$(TOP)/provisional.sha: flow/top/provisional.tcl flow/top/settings.tcl FORCE
+$(TOP)/provisional.sha: flow/top/provisional.tcl flow/top/settings.tcl $(PART_SETTINGS) FORCE
 	$(call record_inputs,)
 
 $(TOP)/provisional/dof_slice.lef $(TOP)/provisional/dof_slice_SS.lib &: $(TOP)/provisional.sha
@@ -78,7 +78,7 @@ layout-top: place-top irdrop-top
 
 # From the tree on, each stage times the slow and the fast corner with the
 # slice's own views of both, so it waits for the routed slice's views.
-TOP_LATE_FLOW   := flow/top/settings.tcl flow/top/stages.tcl $(wildcard tools/hooks/*.tcl)
+TOP_LATE_FLOW   := flow/top/settings.tcl $(PART_SETTINGS) flow/top/stages.tcl $(wildcard tools/hooks/*.tcl)
 TOP_SLICE_VIEWS := $(SLICE)/views/dof_slice.lef $(addprefix $(SLICE)/views/dof_slice_,ss.lib ff.lib tt.lib ss_arrival.txt ff_arrival.txt)
 TOP_LATE_ENV     = $(TOP_ENV) SLICE_LEF=$(SLICE)/views/dof_slice.lef SLICE_LIB=$(SLICE)/views/dof_slice_ss.lib
 
