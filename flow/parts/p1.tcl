@@ -16,3 +16,34 @@ set top_level         dof_top_p1
 # ----------------------------------------------------------------------------
 
 set pipes_per_slice   1
+
+# ----------------------------------------------------------------------------
+# Slice floorplan
+# ----------------------------------------------------------------------------
+
+# Core width over height at the target utilization, long side north-south:
+# laid east-west the outline would be about 150 um tall, short of two macro
+# rows (168 um) and the band. The outline is fixed from the first synthesis,
+# whose 5,768.8 um2 of scan cells and 16,853.8 um2 of macros the sizing rule
+# gave 156.168 x 250.560 um (width and height) at 57.8%.
+set aspect_ratio      0.625
+set fixed_outline     {156.168 250.560}
+set slice_macros      12
+
+# The pipeline's macro block stands flush with the west core edge, as the
+# main part's pipeline 0. The span east of it is the pin gap, which must
+# hold the twelve scan, clock and reset pins with their margins.
+set pipeline_edges    {west}
+set min_pin_gap       12.0
+
+# ----------------------------------------------------------------------------
+# Slice pins
+# ----------------------------------------------------------------------------
+
+# West and east ports face the central band, south ports the pin gap
+#                     edge    ports
+set slice_pin_edges {
+                      west    {in_*}
+                      east    {out_*}
+                      south   {scan_* clk rst_n}
+}

@@ -28,22 +28,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set expected [expr {4 * $macros_per_row}]
-if {$macro_count != $expected} {
-  error "floorplan: $macro_count macros of $macro_master, expected $expected"
+if {$macro_count != $slice_macros} {
+  error "floorplan: $macro_count macros of $macro_master, expected $slice_macros"
 }
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized for the target utilization at 1.6:1, long side east-west,
-# and must still hold both macro rows, the central band and the center gap.
+# The core is sized for the target utilization at the part's aspect, and must
+# still hold both macro rows, the central band, each pipeline's macro block
+# and the pin gap.
 set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width  [expr {sqrt($core_area * $aspect_ratio)}]
 set core_height [expr {$core_area / $core_width}]
-set half_block  [expr {$macros_per_row * $macro_width + 3 * $channel_width}]
-set core_width  [expr {max($core_width, 2 * $half_block + $min_center_width)}]
+set pipe_block  [expr {$macros_per_row * $macro_width + 3 * $channel_width}]
+set blocks      [llength $pipeline_edges]
+set core_width  [expr {max($core_width, $blocks * $pipe_block + $min_pin_gap)}]
 set core_height [expr {max($core_height, 2 * $macro_height + $min_band_height)}]
 if {[llength $fixed_outline] == 2} {
   lassign $fixed_outline core_width core_height
@@ -98,7 +99,7 @@ for {set period 0} {$period < $periods} {incr period} {
 
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set band_height [expr {$core_height - 2 * $macro_height}]
-set center_gap  [expr {$core_width - 2 * $half_block}]
+set pin_gap     [expr {$core_width - $blocks * $pipe_block}]
 set report [open $report_dir/2_2_floorplan.rpt w]
 puts $report [format "%-28s %10.3f um2" "Standard cells (scan)" $cell_area]
 puts $report [format "%-28s %10.3f um2" "Macros ($macro_count)" $macro_area]
@@ -107,7 +108,7 @@ puts $report [format "%-28s %10.3f x %.3f um" "Die" $die_width $die_height]
 puts $report [format "%-28s %10.1f %%" "Utilization" [expr {100 * $utilization}]]
 puts $report [format "%-28s %10.3f" "Aspect (width / height)" [expr {$core_width / $core_height}]]
 puts $report [format "%-28s %10.3f um" "Central band height" $band_height]
-puts $report [format "%-28s %10.3f um" "Center gap width" $center_gap]
+puts $report [format "%-28s %10.3f um" "Pin gap width" $pin_gap]
 puts $report [format "%-28s %10d of %d tracks, %.1f %%" "M6 reserved" \
   [expr {$periods * $m6_band_tracks}] $track_count \
   [expr {100.0 * $periods * $m6_band_tracks / $track_count}]]

@@ -33,7 +33,21 @@ foreach inst [$block getInsts] {
 }
 set macro_width  [um [$master getWidth]]
 set macro_height [um [$master getHeight]]
-set half_block   [expr {$macros_per_row * $macro_width + 3 * $channel_width}]
+set pipe_block   [expr {$macros_per_row * $macro_width + 3 * $channel_width}]
+if {[dict size $by_pipe] != [llength $pipeline_edges]} {
+  error "macros: [dict size $by_pipe] pipelines, [llength $pipeline_edges] in the part's settings"
+}
+
+# Each pipeline's macro block stands flush with the core edge that the part
+# gives it
+set block_west [dict create]
+foreach pipe [dict keys $by_pipe] {
+  switch -- [lindex $pipeline_edges $pipe] {
+    west    { dict set block_west $pipe $core_x1 }
+    east    { dict set block_west $pipe [expr {$core_x2 - $pipe_block}] }
+    default { error "macros: no west or east edge for u_pipe$pipe in the part's settings" }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -50,7 +64,7 @@ foreach pipe [lsort -integer [dict keys $by_pipe]] {
   if {[llength $names] != 4 * $macros_per_bank} {
     error "macros: u_pipe$pipe has [llength $names] macros"
   }
-  set block_x [expr {$pipe == 0 ? $core_x1 : $core_x2 - $half_block}]
+  set block_x [dict get $block_west $pipe]
 
   foreach {row banks y} [list north $north_banks [expr {$core_y2 - $macro_height}] \
                               south $south_banks $core_y1] {
@@ -88,7 +102,7 @@ foreach inst [$block getInsts] {
 # soft blockage keeps logic out but lets repair put buffers on those wires,
 # which reach the address pins 80 um from the band.
 foreach pipe [dict keys $by_pipe] {
-  set block_x [expr {$pipe == 0 ? $core_x1 : $core_x2 - $half_block}]
+  set block_x [dict get $block_west $pipe]
   for {set channel 0} {$channel < 3} {incr channel} {
     set x1 [expr {$block_x + (2 * $channel + 1) * $macro_width + $channel * $channel_width}]
     set x2 [expr {$x1 + $channel_width}]

@@ -23,14 +23,18 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  switch -glob -- $name {
-    in_*       { lappend west $name }
-    out_*      { lappend east $name }
-    scan_*     -
-    clk        -
-    rst_n      { lappend south $name }
-    default    { error "pins: no edge for port $name" }
+  set edge {}
+  foreach {group_edge patterns} $slice_pin_edges {
+    foreach pattern $patterns {
+      if {$edge eq {} && [string match $pattern $name]} {
+        set edge $group_edge
+      }
+    }
   }
+  if {$edge ni {west east south}} {
+    error "pins: no edge for port $name"
+  }
+  lappend $edge $name
 }
 
 # ----------------------------------------------------------------------------
@@ -38,13 +42,12 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 
 # Dispatch and output pins face the central band, which is bounded by the
-# macro rows. Scan, clock and reset pins use the south edge of the center gap.
+# macro rows. Scan, clock and reset pins use the south edge of the pin gap,
+# the widest span that no pipeline's macro block covers.
 set band_low   [um [$core yMin]]
 set band_high  [um [$core yMax]]
-set gap_low    [um [$core xMin]]
-set gap_high   [um [$core xMax]]
-set middle_x   [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
 set middle_y   [expr {([um [$core yMin]] + [um [$core yMax]]) / 2}]
+set blocks     [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
     continue
@@ -55,12 +58,27 @@ foreach inst [$block getInsts] {
   } else {
     set band_low [expr {max($band_low, [um [$box yMax]])}]
   }
-  if {[um [$box xMin]] > $middle_x} {
-    set gap_high [expr {min($gap_high, [um [$box xMin]])}]
+  regexp {u_pipe(\d+)} [$inst getName] -> pipe
+  if {[dict exists $blocks $pipe]} {
+    lassign [dict get $blocks $pipe] block_low block_high
+    dict set blocks $pipe [list [expr {min($block_low, [um [$box xMin]])}] \
+                                [expr {max($block_high, [um [$box xMax]])}]]
   } else {
-    set gap_low [expr {max($gap_low, [um [$box xMax]])}]
+    dict set blocks $pipe [list [um [$box xMin]] [um [$box xMax]]]
   }
 }
+
+# Spans of the south edge between the core edges and the blocks, widest first
+set spans  {}
+set edge_x [um [$core xMin]]
+foreach extent [lsort -real -index 0 [dict values $blocks]] {
+  lassign $extent block_low block_high
+  lappend spans [list $edge_x $block_low [expr {$block_low - $edge_x}]]
+  set edge_x $block_high
+}
+lappend spans [list $edge_x [um [$core xMax]] [expr {[um [$core xMax]] - $edge_x}]]
+lassign [lindex [lsort -real -decreasing -index 2 $spans] 0] gap_low gap_high
+
 set band_range [format "%.3f-%.3f" [expr {$band_low + $pin_band_margin}] [expr {$band_high - $pin_band_margin}]]
 set gap_range  [format "%.3f-%.3f" [expr {$gap_low + $pin_band_margin}] [expr {$gap_high - $pin_band_margin}]]
 

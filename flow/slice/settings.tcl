@@ -30,11 +30,10 @@ set b0_period     675
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Standard cells and macros over core, on the scan netlist before placement
+# Standard cells and macros over core, on the scan netlist before placement.
+# The aspect and outline are the part's.
 set target_utilization 0.58
-set aspect_ratio       1.6
 set core_margin        0.0
-set fixed_outline      {}
 
 # Macro rows: pin edges face each other across a channel, backs abut
 set channel_width      12.0
@@ -43,7 +42,6 @@ set north_banks        {0 1}
 set south_banks        {2 3}
 set macros_per_bank    3
 set min_band_height    30.0
-set min_center_width   30.0
 
 # Top's third of M6: one band in every 110 tracks (7.04 um), wide enough
 # that the bands hold at least this share of all M6 tracks
