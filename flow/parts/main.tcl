@@ -44,3 +44,31 @@ set slice_pin_edges {
                       east    {out_*}
                       south   {scan_* clk rst_n}
 }
+
+# ----------------------------------------------------------------------------
+# Top floorplan
+# ----------------------------------------------------------------------------
+
+# Slices stand in two columns and three rows, slice s at column s % 2, row s / 2.
+# The strips are 30 um wide so that the ingress and egress (about 400 and
+# 650 um2 of cells) each form a compact block. In 15 um strips their one-cycle
+# decisions stretched over 120 um, and the router ran out of tracks beside
+# the stream pins.
+set slice_columns     2
+set slice_rows        3
+set channel           12.0
+set west_strip        30.0
+set east_strip        30.0
+set south_strip       12.0
+set north_strip       12.0
+
+# Cell area of the slice for its stand-in abstract, before its first placement
+set slice_cell_area_estimate 7000.0
+
+# ----------------------------------------------------------------------------
+# Top power
+# ----------------------------------------------------------------------------
+
+# Each slice's total power on the sign-off workload, as the slice's own
+# sign-off run measured it (record R20)
+set slice_power_mw    176.0

@@ -47,3 +47,17 @@ set slice_pin_edges {
                       east    {out_*}
                       south   {scan_* clk rst_n}
 }
+
+# ----------------------------------------------------------------------------
+# Top floorplan
+# ----------------------------------------------------------------------------
+
+# The main part's grid, channels and strips: slice s at column s % 2, row
+# s / 2, which the top's row relays and reset distribution are built for
+set slice_columns     2
+set slice_rows        3
+set channel           12.0
+set west_strip        30.0
+set east_strip        30.0
+set south_strip       12.0
+set north_strip       12.0

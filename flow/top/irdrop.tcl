@@ -36,6 +36,9 @@ foreach {layer resistance} $upper_layer_rc {
 
 # Each slice draws its estimated total power through its M6 supply straps.
 # The top's own cells take their power from the timing views.
+if {![info exists slice_power_mw]} {
+  error "irdrop: the part's settings give no measured slice power"
+}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $slice_master} {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$slice_power_mw * 1e-3}]

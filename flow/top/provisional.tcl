@@ -12,27 +12,30 @@ file mkdir $out_dir
 # Outline
 # ----------------------------------------------------------------------------
 
-# The outline follows the slice's sizing rule: standard cells and macros at
-# 58% of the core, 1.6 wide to 1 tall, with the cell area still an estimate.
-set cell_area_estimate 7000.0
+# A part with a fixed slice outline takes it. Otherwise the outline follows
+# the slice's sizing rule: standard cells and macros at 58% of the core at
+# the part's aspect, with the cell area still an estimate.
 set utilization        0.58
-set aspect             1.6
-set macro_count        24
 
-set ram_lef [open $lef_dir/fakeram_256x128.lef]
-regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $ram_lef] -> ram_width ram_height
-close $ram_lef
+if {[llength $fixed_outline] == 2} {
+  lassign $fixed_outline slice_width slice_height
+} else {
+  set ram_lef [open $lef_dir/fakeram_256x128.lef]
+  regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $ram_lef] -> ram_width ram_height
+  close $ram_lef
 
-set core_area    [expr {($cell_area_estimate + $macro_count * $ram_width * $ram_height) / $utilization}]
-set slice_width  [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set slice_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+  set core_area    [expr {($slice_cell_area_estimate + $slice_macros * $ram_width * $ram_height) / $utilization}]
+  set slice_width  [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+  set slice_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+}
 puts [format "provisional slice: %.3f x %.3f um" $slice_width $slice_height]
 
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 
-# A width of "-" marks a scalar port, any number a bus
+# A width of "-" marks a scalar port, any number a bus, and "pipes" a bus of
+# one bit for each pipeline of the part
 #   name        direction  width  edge
 set ports {
     in_valid    input      -      west
@@ -43,7 +46,7 @@ set ports {
     in_tid      input      6      west
     in_set      input      -      west
     in_data     input      76     west
-    in_credit   output     2      west
+    in_credit   output     pipes  west
     out_valid   output     -      east
     out_pipe    output     1      east
     out_data    output     60     east
@@ -58,6 +61,7 @@ set ports {
     scan_in     input      4      south
     scan_out    output     4      south
 }
+set ports [string map [list pipes $pipes_per_slice] $ports]
 
 proc port_bits {name width} {
   if {$width eq "-"} {

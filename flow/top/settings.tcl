@@ -58,18 +58,7 @@ proc run_hook {name} {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Slices stand in two columns and three rows, slice s at column s % 2, row s / 2.
-# The strips are 30 um wide so that the ingress and egress (about 400 and
-# 650 um2 of cells) each form a compact block. In 15 um strips their one-cycle
-# decisions stretched over 120 um, and the router ran out of tracks beside
-# the stream pins.
-set slice_columns   2
-set slice_rows      3
-set channel         12.0
-set west_strip      30.0
-set east_strip      30.0
-set south_strip     12.0
-set north_strip     12.0
+# The slice grid, its channels and the strips are the part's
 set core_margin     2.16
 set site_width      0.054
 set row_height      0.270
@@ -148,10 +137,6 @@ set via_pitches {
 set bump_pitch      40.0
 set bump_size       16.0
 set bump_point_step 4.0
-
-# Each slice's total power on the sign-off workload, as the slice's own
-# sign-off run measured it (record R20)
-set slice_power_mw  176.0
 
 # ----------------------------------------------------------------------------
 # Placement

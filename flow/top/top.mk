@@ -59,7 +59,7 @@ $(TOP)/irdrop.sha: $(TOP)/3_place.odb $(TOP_FLOW) flow/top/irdrop.tcl FORCE
 # Sign-off feeds each rail at the bump points of the grid. The generated
 # sources are committed, and written again when the grid moves.
 bumps-top: $(TOP)/2_floorplan.odb flow/top/bump_sources.tcl
-	tclsh flow/top/bump_sources.tcl $(TOP)/bump_points.csv signoff/dof_top_bumps.toml
+	tclsh flow/top/bump_sources.tcl $(TOP)/bump_points.csv signoff/$(TOP_LEVEL)_bumps.toml
 
 $(TOP)/reports/3_place_irdrop.rpt: $(TOP)/irdrop.sha
 	$(TOP_ENV) $(PNR_RUN) flow/top/irdrop.tcl 2>&1 | tee $(TOP)/logs/3_place_irdrop.log
