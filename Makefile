@@ -63,6 +63,9 @@ SLICE_LEVEL     := $(call part_value,slice_level)
 TOP_LEVEL       := $(call part_value,top_level)
 PIPES_PER_SLICE := $(call part_value,pipes_per_slice)
 
+# Own-check folders of any part but the main one end in its name
+PART_SUFFIX     := $(if $(filter main,$(PART)),,_$(PART))
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -222,60 +225,81 @@ FORCE:
 # Layout checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-floorplan-fault check-flow-slack check-route-slice check-route-top early ci
+.PHONY: check-floorplan check-floorplan-start check-floorplan-fault check-flow-slack check-route-slice \
+        check-route-top early ci
 
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 
-check-floorplan: $(SLICE)/2_floorplan.odb $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py -- dof_slice $(SLICE)/2_floorplan.def --stage floorplan
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py -- dof_slice $(SLICE)/3_place.def --stage place
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py -- dof_top $(TOP)/3_place.def --stage place \
-	  --lef $(SLICE)/views/dof_slice.lef
+# Each level against the part's floorplan figures. $(1) level, $(2) DEF,
+# $(3) further options
+check_floorplan = $(OPENROAD_PYTHON) scripts/check_floorplan.py -- $(1) $(2) --part $(PART_SETTINGS) $(3)
 
-# A north-row macro turned to S must fail the check.
-check-floorplan-fault: $(SLICE)/2_floorplan.odb
-	mkdir -p build/faults
+check-floorplan: $(SLICE)/2_floorplan.odb $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	$(call check_floorplan,$(SLICE_LEVEL),$(SLICE)/2_floorplan.def,--stage floorplan)
+	$(call check_floorplan,$(SLICE_LEVEL),$(SLICE)/3_place.def,--stage place)
+	$(call check_floorplan,$(TOP_LEVEL),$(TOP)/3_place.def,--stage place --lef $(SLICE)/views/dof_slice.lef)
+
+# Both levels before placement, the top on the slice abstract that its
+# floorplan took
+check-floorplan-start: $(SLICE)/2_floorplan.odb $(TOP)/2_floorplan.odb
+	$(call check_floorplan,$(SLICE_LEVEL),$(SLICE)/2_floorplan.def,--stage floorplan)
+	$(call check_floorplan,$(TOP_LEVEL),$(TOP)/2_floorplan.def,--stage floorplan --lef $(TOP_SLICE_LEF))
+
+# A north-row macro turned to S, and a slice moved 10 um east of its column,
+# must each fail the check.
+FLOORPLAN_FAULT := build/faults$(PART_SUFFIX)
+
+check-floorplan-fault: $(SLICE)/2_floorplan.odb $(TOP)/2_floorplan.odb
+	mkdir -p $(FLOORPLAN_FAULT)
 	sed -E '0,/fakeram_256x128 \+ FIXED \( ([0-9]+) ([0-9]+) \) FN ;/s//fakeram_256x128 + FIXED ( \1 \2 ) S ;/' \
-	  $(SLICE)/2_floorplan.def > build/faults/turned_macro.def
-	! cmp -s $(SLICE)/2_floorplan.def build/faults/turned_macro.def
-	if $(OPENROAD_PYTHON) scripts/check_floorplan.py -- dof_slice build/faults/turned_macro.def \
-	     --stage floorplan > build/faults/turned_macro.log 2>&1; then \
+	  $(SLICE)/2_floorplan.def > $(FLOORPLAN_FAULT)/turned_macro.def
+	test "$$(diff $(SLICE)/2_floorplan.def $(FLOORPLAN_FAULT)/turned_macro.def | grep -c '^>')" -eq 1
+	if $(call check_floorplan,$(SLICE_LEVEL),$(FLOORPLAN_FAULT)/turned_macro.def,--stage floorplan) \
+	     > $(FLOORPLAN_FAULT)/turned_macro.log 2>&1; then \
 	  echo "check-floorplan passed a turned macro"; exit 1; \
 	fi
-	grep -q "^FAIL  macro rows and orientation" build/faults/turned_macro.log
+	grep "^FAIL  macro rows and orientation" $(FLOORPLAN_FAULT)/turned_macro.log
+	awk '$$2 == "u_slice1" && $$3 == "dof_slice" {$$7 += 10000} {print}' \
+	  $(TOP)/2_floorplan.def > $(FLOORPLAN_FAULT)/moved_slice.def
+	test "$$(diff $(TOP)/2_floorplan.def $(FLOORPLAN_FAULT)/moved_slice.def | grep -c '^>')" -eq 1
+	if $(call check_floorplan,$(TOP_LEVEL),$(FLOORPLAN_FAULT)/moved_slice.def,--stage floorplan --lef $(TOP_SLICE_LEF)) \
+	     > $(FLOORPLAN_FAULT)/moved_slice.log 2>&1; then \
+	  echo "check-floorplan passed a slice off its column"; exit 1; \
+	fi
+	grep "^FAIL  channels at most" $(FLOORPLAN_FAULT)/moved_slice.log
 
 check-flow-slack: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	python3 scripts/check_flow_slack.py place_setup_dof_slice $(SLICE)/reports/3_place.rpt \
+	python3 scripts/check_flow_slack.py place_setup_$(SLICE_LEVEL) $(SLICE)/reports/3_place.rpt \
 	  "Worst setup slack, flow period"
-	python3 scripts/check_flow_slack.py place_setup_dof_top $(TOP)/reports/3_place.rpt \
+	python3 scripts/check_flow_slack.py place_setup_$(TOP_LEVEL) $(TOP)/reports/3_place.rpt \
 	  "Worst setup slack, flow period"
 
 # The routed slice: router violations, and setup and hold at its corners
 check-route-slice: $(SLICE)/6_final.odb
-	python3 scripts/check_flow_slack.py route_drc_dof_slice $(SLICE)/reports/5_route.rpt \
+	python3 scripts/check_flow_slack.py route_drc_$(SLICE_LEVEL) $(SLICE)/reports/5_route.rpt \
 	  "Router violations" --count
-	python3 scripts/check_flow_slack.py route_drc_dof_slice $(SLICE)/reports/5_2_eco.rpt \
+	python3 scripts/check_flow_slack.py route_drc_$(SLICE_LEVEL) $(SLICE)/reports/5_2_eco.rpt \
 	  "Router violations" --count
-	python3 scripts/check_flow_slack.py route_setup_dof_slice $(SLICE)/reports/6_final.rpt \
+	python3 scripts/check_flow_slack.py route_setup_$(SLICE_LEVEL) $(SLICE)/reports/6_final.rpt \
 	  "Worst setup slack, SS"
-	python3 scripts/check_flow_slack.py route_hold_dof_slice $(SLICE)/reports/6_final.rpt \
+	python3 scripts/check_flow_slack.py route_hold_$(SLICE_LEVEL) $(SLICE)/reports/6_final.rpt \
 	  "Worst hold slack, FF"
 
 # The routed top: router violations, and setup and hold at the A0 period
 check-route-top: $(TOP)/6_final.odb
-	python3 scripts/check_flow_slack.py route_drc_dof_top $(TOP)/reports/5_route.rpt \
+	python3 scripts/check_flow_slack.py route_drc_$(TOP_LEVEL) $(TOP)/reports/5_route.rpt \
 	  "Router violations" --count
-	python3 scripts/check_flow_slack.py route_drc_dof_top $(TOP)/reports/5_2_eco.rpt \
+	python3 scripts/check_flow_slack.py route_drc_$(TOP_LEVEL) $(TOP)/reports/5_2_eco.rpt \
 	  "Router violations" --count
-	python3 scripts/check_flow_slack.py route_setup_dof_top $(TOP)/reports/6_final.rpt \
+	python3 scripts/check_flow_slack.py route_setup_$(TOP_LEVEL) $(TOP)/reports/6_final.rpt \
 	  "Worst setup slack, SS, at 704 ps"
-	python3 scripts/check_flow_slack.py route_hold_dof_top $(TOP)/reports/6_final.rpt \
+	python3 scripts/check_flow_slack.py route_hold_$(TOP_LEVEL) $(TOP)/reports/6_final.rpt \
 	  "Worst hold slack, FF, at 704 ps"
 
 # Constraints, exceptions and taps of each placed level, in every mode and corner
 early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	signoff run signoff/dof_slice.toml --early $(SLICE)/3_place.def --out build/signoff/ci-dof_slice-early
-	signoff run signoff/dof_top.toml --early $(TOP)/3_place.def --out build/signoff/ci-dof_top-early
+	signoff run signoff/$(SLICE_LEVEL).toml --early $(SLICE)/3_place.def --out build/signoff/ci-$(SLICE_LEVEL)-early
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/3_place.def --out build/signoff/ci-$(TOP_LEVEL)-early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -300,10 +324,10 @@ ci-function:
 .PHONY: ci-function-top ci-function-slice ci-function-own
 
 ci-function-top:
-	signoff run signoff/dof_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-dof_top-function
+	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-$(TOP_LEVEL)-function
 
 ci-function-slice:
-	signoff run signoff/dof_slice.toml --only lock,design,bench,coverage --out build/signoff/ci-dof_slice-function
+	signoff run signoff/$(SLICE_LEVEL).toml --only lock,design,bench,coverage --out build/signoff/ci-$(SLICE_LEVEL)-function
 
 ci-function-own:
 	$(MAKE) xcheck check-xcheck-fault check-cell-drop-fault
@@ -331,19 +355,19 @@ ci-layout:
 
 pictures: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	mkdir -p build/pictures
-	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(SLICE)/3_place.def build/pictures/dof_slice_place.csv
-	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_slice_place.csv doc/images/dof_slice_place.png
-	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(TOP)/3_place.def build/pictures/dof_top_place.csv \
+	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(SLICE)/3_place.def build/pictures/$(SLICE_LEVEL)_place.csv
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/$(SLICE_LEVEL)_place.csv doc/images/$(SLICE_LEVEL)_place.png
+	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(TOP)/3_place.def build/pictures/$(TOP_LEVEL)_place.csv \
 	  --lef $(SLICE)/views/dof_slice.lef
-	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_top_place.csv doc/images/dof_top_place.png
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/$(TOP_LEVEL)_place.csv doc/images/$(TOP_LEVEL)_place.png
 
 pictures-routed: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	mkdir -p build/pictures
-	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(SLICE)/6_final.def build/pictures/dof_slice_route.csv
-	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_slice_route.csv doc/images/dof_slice_route.png
-	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(TOP)/6_final.def build/pictures/dof_top_route.csv \
+	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(SLICE)/6_final.def build/pictures/$(SLICE_LEVEL)_route.csv
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/$(SLICE_LEVEL)_route.csv doc/images/$(SLICE_LEVEL)_route.png
+	$(OPENROAD_PYTHON) scripts/layout_boxes.py -- $(TOP)/6_final.def build/pictures/$(TOP_LEVEL)_route.csv \
 	  --lef $(SLICE)/views/dof_slice.lef
-	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dof_top_route.csv doc/images/dof_top_route.png
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/$(TOP_LEVEL)_route.csv doc/images/$(TOP_LEVEL)_route.png
 
 # ============================================================================
 # Own checks
@@ -360,9 +384,9 @@ include tools/equiv.mk
 # The routed database takes over from the placed one once it exists.
 EQUIV_SLICE_DB ?= $(firstword $(wildcard $(SLICE)/5_2_eco.odb $(SLICE)/5_route.odb $(SLICE)/4_cts.odb) $(SLICE)/3_place.odb)
 EQUIV_TOP_DB   ?= $(firstword $(wildcard $(TOP)/5_2_eco.odb $(TOP)/5_route.odb $(TOP)/4_cts.odb) $(TOP)/3_place.odb)
-EQUIV_SLICE    := build/equiv-slice
-EQUIV_TOP      := build/equiv-top
-EQUIV_FAULT    := build/equiv-fault
+EQUIV_SLICE    := build/equiv-slice$(PART_SUFFIX)
+EQUIV_TOP      := build/equiv-top$(PART_SUFFIX)
+EQUIV_FAULT    := build/equiv-fault$(PART_SUFFIX)
 
 $(EQUIV_SLICE)/in/netlist.v $(EQUIV_TOP)/in/netlist.v: THREADS := 4
 
@@ -410,8 +434,8 @@ include tools/sim.mk
 
 .PHONY: xcheck check-xcheck-fault
 
-XCHECK       := build/xcheck
-XCHECK_FAULT := build/xcheck-fault
+XCHECK       := build/xcheck$(PART_SUFFIX)
+XCHECK_FAULT := build/xcheck-fault$(PART_SUFFIX)
 XCHECK_TOP   := $(TOP_RTL) $(sort $(wildcard tb/models/*.v)) tests/xcheck/dof_top_xcheck_tb.sv
 XCHECK_SLICE := $(SLICE_RTL) $(sort $(wildcard tb/models/*.v)) tests/xcheck/dof_slice_xcheck_tb.sv
 
@@ -457,15 +481,15 @@ check-xcheck-fault: $(XCHECK_TOP) $(XCHECK_SLICE)
 
 .PHONY: scan-flush-slice scan-flush-top check-scan-fault
 
-SCAN_SLICE     := build/scan-slice
-SCAN_FAULT     := build/scan-fault
+SCAN_SLICE     := build/scan-slice$(PART_SUFFIX)
+SCAN_FAULT     := build/scan-fault$(PART_SUFFIX)
 SCAN_SLICE_DB  ?= $(EQUIV_SLICE_DB)
 SCAN_SLICE_RPT := $(SLICE)/reports/3_2_scan.rpt
 SCAN_CELL_DIR  := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_CELLS     := $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v)
 SCAN_MODELS    := $(foreach vt,R L SL,$(patsubst $(SCAN_CELL_DIR)/%.v,$(SCAN_SLICE)/cells/%_$(vt).v,$(SCAN_CELLS)))
 SCAN_BENCH     := tb/models/fakeram_256x128.v tests/scan/dof_slice_scan_tb.sv
-SCAN_TOP       := build/scan-top
+SCAN_TOP       := build/scan-top$(PART_SUFFIX)
 SCAN_TOP_DB    ?= $(EQUIV_TOP_DB)
 SCAN_TOP_LOG   := $(TOP)/logs/3_place.log
 SCAN_TOP_BENCH := tb/models/fakeram_256x128.v tests/scan/dof_top_scan_tb.sv
@@ -541,8 +565,8 @@ check-scan-fault: $(SCAN_SLICE)/netlist.v $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_SL
 
 .PHONY: flat-timing clock-report check-flat-fault check-clock-fault
 
-FLAT          := build/flat
-FLAT_FAULT    := build/flat-fault
+FLAT          := build/flat$(PART_SUFFIX)
+FLAT_FAULT    := build/flat-fault$(PART_SUFFIX)
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 
 # The routed top once it exists. Until then the placed top, with a clock
@@ -741,8 +765,8 @@ CELL_DROP = python3 scripts/check_cell_drop.py
 .PHONY: cell-drop-top check-cell-drop-fault
 
 cell-drop-top:
-	$(CELL_DROP) $(SIGNOFF_OUT)/dof_top/ir/VDD.voltage.csv 0.63 1.5 --block u_slice --net VDD
-	$(CELL_DROP) $(SIGNOFF_OUT)/dof_top/ir/VSS.voltage.csv 0.63 1.5 --block u_slice --net VSS
+	$(CELL_DROP) $(SIGNOFF_OUT)/$(TOP_LEVEL)/ir/VDD.voltage.csv 0.63 1.5 --block u_slice --net VDD
+	$(CELL_DROP) $(SIGNOFF_OUT)/$(TOP_LEVEL)/ir/VSS.voltage.csv 0.63 1.5 --block u_slice --net VSS
 
 check-cell-drop-fault:
 	mkdir -p build
@@ -756,12 +780,12 @@ check-cell-drop-fault:
 # sum with the slice's own drop. The fault case loads each VDD strap at its
 # centre alone, as sign-off does, and must fail on the limit.
 SLICE_DROP = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 scripts/check_slice_drop.py \
-  --top-def $(SIGNOFF_OUT)/dof_top/layout/final.def --top-settings flow/top/settings.tcl \
-  --top-limits signoff/dof_top.limits.toml --slice-limits signoff/dof_slice.limits.toml \
-  --bumps signoff/dof_top_bumps.toml --cell-power $(SIGNOFF_OUT)/dof_top/power/instances.tsv \
+  --top-def $(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.def --top-settings flow/top/settings.tcl \
+  --top-limits signoff/$(TOP_LEVEL).limits.toml --slice-limits signoff/$(SLICE_LEVEL).limits.toml \
+  --bumps signoff/$(TOP_LEVEL)_bumps.toml --cell-power $(SIGNOFF_OUT)/$(TOP_LEVEL)/power/instances.tsv \
   --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer-rc $(PLATFORM_DIR)/setRC.tcl \
   --slice-lef $(SLICE)/views/dof_slice.lef
-SLICE_IR = $(SIGNOFF_OUT)/dof_slice/ir
+SLICE_IR = $(SIGNOFF_OUT)/$(SLICE_LEVEL)/ir
 
 .PHONY: slice-drop-top check-slice-drop-fault
 
@@ -776,10 +800,10 @@ check-slice-drop-fault:
 	grep -q '^SLICE DROP FAIL VDD: top grid' build/slice_drop_lumped.log
 
 signoff-slice:
-	$(call signoff_level,dof_slice)
+	$(call signoff_level,$(SLICE_LEVEL))
 
 signoff-top:
-	$(call signoff_level,dof_top)
+	$(call signoff_level,$(TOP_LEVEL))
 
 # Each level to GDS at A0 and B0, every whole sign-off run, then every own
 # check and its damaged-input run, on the routed databases. From a clean

@@ -4,12 +4,15 @@
 # ============================================================================
 #
 # Run inside OpenROAD's Python:
-#   openroad -python -exit scripts/check_floorplan.py -- LEVEL DEF [--stage floorplan|place]
-# Exit status 0 only when every rule holds. A rule that cannot be evaluated fails.
+#   openroad -python -exit scripts/check_floorplan.py -- LEVEL DEF --part SETTINGS [--stage floorplan|place]
+# LEVEL is a sign-off name of the part whose settings file is given. Exit
+# status 0 only when every rule holds. A rule that cannot be evaluated fails.
 
+import fnmatch
 import math
 import os
 import re
+import subprocess
 import sys
 
 import odb
@@ -20,17 +23,35 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 # Plan figures
 # ----------------------------------------------------------------------------
 
-SLICE_UTILIZATION = (0.55, 0.61)       # starting utilization at the floorplan
-SLICE_ASPECT      = (1.45, 1.75)       # width over height
 PLACED_UTIL_MAX   = 0.80
 MACRO_FLUSH_UM    = 1.0
 PIN_CHANNEL_UM    = (10.0, 14.0)
 BAND_PERIOD_UM    = 7.0
 BAND_SHARE        = 1.0 / 3.0
-TOP_CHANNEL_MAX   = 12.0 + 0.5
+CHANNEL_SLACK_UM  = 0.5
 SLICE_TOP_LAYER   = "M6"
 TOP_TOP_LAYER     = "M7"
-SCAN_CHAINS       = {"dof_slice": 4, "dof_top": 28}
+SCAN_CHAINS       = {"slice": 4, "top": 28}
+TOP_PIN_SIDES     = [("s_axis_*", "west"), ("rst_n", "west"), ("clk", "south"), ("m_axis_*", "east"),
+                     ("scan_*", "south")]
+
+# The part's figures that the rules read, each a list of its Tcl words
+PART_FIGURES = ("slice_level", "top_level", "slice_macros", "pipeline_edges", "slice_pin_edges",
+                "slice_columns", "slice_rows", "channel", "check_slice_aspect", "check_slice_utilization")
+
+
+def read_part(path):
+    """The part's figures, as tclsh reads its settings file."""
+    script = f"source {{{path}}}\n"
+    script += "foreach name {%s} {puts \"$name\\t[join [set $name] \\t]\"}\n" % " ".join(PART_FIGURES)
+    result = subprocess.run(["tclsh", "/dev/stdin"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(result.stderr.strip() or result.stdout.strip())
+    figures = {}
+    for line in result.stdout.splitlines():
+        name, *words = line.split("\t")
+        figures[name] = words
+    return figures
 
 
 class Report:
@@ -79,7 +100,7 @@ def check_pins(report, block, sides):
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
-        wanted = next((side for pattern, side in sides if re.match(pattern, name)), None)
+        wanted = next((side for pattern, side in sides if fnmatch.fnmatchcase(name, pattern)), None)
         found = port_side(block, bterm)
         if found is None:
             unplaced.append(name)
@@ -142,14 +163,16 @@ def utilization(block):
     return used / core_area
 
 
-def check_slice_macros(report, block):
+def check_slice_macros(report, block, part):
     core = block.getCoreArea()
     core_top = um(block, core.yMax())
     core_bottom = um(block, core.yMin())
-    center_x = um(block, (core.xMin() + core.xMax()) / 2)
+    expected = int(part["slice_macros"][0])
+    edges = part["pipeline_edges"]
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128"]
-    report.check(len(macros) == 24, "macro count", f"{len(macros)} of 24")
+    report.check(len(macros) == expected, "macro count", f"{len(macros)} of {expected}")
     wrong = []
+    blocks = {}
     for inst in macros:
         box = inst.getBBox()
         name = inst.getName()
@@ -171,9 +194,21 @@ def check_slice_macros(report, block):
         row_parity = int(bank.group(1)) >> 1
         if north != (row_parity == 0):
             wrong.append(f"{name}: bank {bank.group(1)} in the {'north' if north else 'south'} row")
-        west = um(block, (box.xMin() + box.xMax()) / 2) < center_x
-        if west != (pipe.group(1) == "0"):
-            wrong.append(f"{name}: pipeline {pipe.group(1)} in the {'west' if west else 'east'} half")
+        low, high = blocks.get(int(pipe.group(1)), (math.inf, -math.inf))
+        blocks[int(pipe.group(1))] = (min(low, um(block, box.xMin())), max(high, um(block, box.xMax())))
+
+    # Each pipeline's block stands flush with its own core edge, apart from the others
+    for index, (low, high) in sorted(blocks.items()):
+        edge = edges[index] if index < len(edges) else None
+        if edge == "west" and abs(low - um(block, core.xMin())) <= MACRO_FLUSH_UM:
+            continue
+        if edge == "east" and abs(high - um(block, core.xMax())) <= MACRO_FLUSH_UM:
+            continue
+        wrong.append(f"pipeline {index}: block {low:.1f}-{high:.1f} um not flush with its edge ({edge})")
+    spans = sorted(blocks.values())
+    for (_, left_high), (right_low, _) in zip(spans, spans[1:]):
+        if right_low < left_high:
+            wrong.append(f"pipeline blocks overlap at {right_low:.1f}-{left_high:.1f} um")
     report.check(not wrong, "macro rows and orientation", "; ".join(wrong[:6]))
 
     channels = []
@@ -187,7 +222,7 @@ def check_slice_macros(report, block):
             facing = left.getOrient() in ("MY", "R180") and right.getOrient() in ("R0", "MX")
             if facing:
                 channels.append(gap)
-    ok = len(channels) == 12 and all(PIN_CHANNEL_UM[0] <= gap <= PIN_CHANNEL_UM[1] for gap in channels)
+    ok = len(channels) == expected // 2 and all(PIN_CHANNEL_UM[0] <= gap <= PIN_CHANNEL_UM[1] for gap in channels)
     report.check(ok, "pin channels", f"{len(channels)} facing pairs, gaps {sorted(set(round(gap, 2) for gap in channels))}")
 
 
@@ -246,8 +281,8 @@ def trace_chain(block, start_net, limit):
     return count, "too long"
 
 
-def check_scan(report, block, level):
-    chains = SCAN_CHAINS[level]
+def check_scan(report, block, kind):
+    chains = SCAN_CHAINS[kind]
     flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
     plain = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF"))
     report.check(plain == 0 and flops > 0, "every flop is a scan flop", f"{flops} scan, {plain} plain")
@@ -289,15 +324,27 @@ def check_layers(report, block, top_layer):
     report.check(above == 0, f"signal routing up to {top_layer}", f"{above} nets above")
 
 
+def slice_pin_sides(part):
+    """Port patterns and edges of the part's slice pin groups, first match first."""
+    words = part["slice_pin_edges"]
+    return [(pattern, edge) for edge, patterns in zip(words[0::2], words[1::2]) for pattern in patterns.split()]
+
+
 def main(argv):
     words = argv[argv.index("--") + 1:] if "--" in argv else argv[1:]
-    if len(words) < 2:
-        print("usage: check_floorplan.py -- LEVEL DEF [--stage floorplan|place] [--lef FILE]")
+    if len(words) < 2 or "--part" not in words:
+        print("usage: check_floorplan.py -- LEVEL DEF --part SETTINGS [--stage floorplan|place] [--lef FILE]")
         return 2
     level, def_path = words[0], words[1]
     stage = words[words.index("--stage") + 1] if "--stage" in words else "place"
+    part_path = words[words.index("--part") + 1]
     lefs = [words[i + 1] for i, word in enumerate(words) if word == "--lef"]
     report = Report()
+    try:
+        part = read_part(part_path)
+    except ValueError as error:
+        report.check(False, "part settings readable", f"{part_path}: {error}")
+        return 1
     if not os.path.exists(def_path):
         report.check(False, "layout readable", def_path)
         return 1
@@ -307,28 +354,42 @@ def main(argv):
     util = utilization(block)
     print(f"INFO  {level} die {width:.2f} x {height:.2f} um, utilization {util:.3f} at {stage}")
 
-    if level == "dof_slice":
-        report.check(SLICE_ASPECT[0] <= width / height <= SLICE_ASPECT[1], "outline aspect", f"{width / height:.2f}")
+    if level == part["slice_level"][0]:
+        kind = "slice"
+        aspect = [float(word) for word in part["check_slice_aspect"]]
+        start_util = [float(word) for word in part["check_slice_utilization"]]
+        report.check(aspect[0] <= width / height <= aspect[1], "outline aspect", f"{width / height:.2f}")
         if stage == "floorplan":
-            report.check(SLICE_UTILIZATION[0] <= util <= SLICE_UTILIZATION[1], "starting utilization", f"{util:.3f}")
+            report.check(start_util[0] <= util <= start_util[1], "starting utilization", f"{util:.3f}")
         else:
             report.check(util <= PLACED_UTIL_MAX, "placed utilization", f"{util:.3f}")
-        check_slice_macros(report, block)
+        check_slice_macros(report, block, part)
         core = block.getCoreArea()
         m6_bands(report, block, (um(block, core.yMin()), um(block, core.yMax())))
-        check_pins(report, block, [(r"^in_", "west"), (r"^out_credit$", "east"), (r"^out_", "east"),
-                                   (r"^(scan_|clk$|rst_n$)", "south")])
+        check_pins(report, block, slice_pin_sides(part))
         check_layers(report, block, SLICE_TOP_LAYER)
-    elif level == "dof_top":
+    elif level == part["top_level"][0]:
+        kind = "top"
+        columns_wanted = int(part["slice_columns"][0])
+        rows_wanted = int(part["slice_rows"][0])
+        channel_max = float(part["channel"][0]) + CHANNEL_SLACK_UM
         slices = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "dof_slice"),
                         key=lambda inst: (inst.getBBox().yMin(), inst.getBBox().xMin()))
-        report.check(len(slices) == 6, "slice count", f"{len(slices)} of 6")
+        count = columns_wanted * rows_wanted
+        report.check(len(slices) == count, "slice count", f"{len(slices)} of {count}")
         report.check(all(inst.getOrient() == "R0" for inst in slices), "slices in R0",
                      str([inst.getOrient() for inst in slices]))
         columns = sorted({inst.getBBox().xMin() for inst in slices})
         rows = sorted({inst.getBBox().yMin() for inst in slices})
-        report.check(len(columns) == 2 and len(rows) == 3, "two columns, three rows",
-                     f"{len(columns)} columns, {len(rows)} rows")
+        report.check(len(columns) == columns_wanted and len(rows) == rows_wanted, "slice grid",
+                     f"{len(columns)} columns, {len(rows)} rows, planned {columns_wanted} and {rows_wanted}")
+        misplaced = []
+        for inst in slices:
+            index = re.search(r"u_slice(\d+)", inst.getName())
+            place = (columns.index(inst.getBBox().xMin()), rows.index(inst.getBBox().yMin()))
+            if index is None or place != (int(index.group(1)) % columns_wanted, int(index.group(1)) // columns_wanted):
+                misplaced.append(f"{inst.getName()} at column {place[0]}, row {place[1]}")
+        report.check(not misplaced, "slice order", "; ".join(misplaced[:4]))
         gaps = []
         by_row = {}
         for inst in slices:
@@ -340,16 +401,16 @@ def main(argv):
         ordered_rows = [by_row[key][0] for key in sorted(by_row)]
         for lower, upper in zip(ordered_rows, ordered_rows[1:]):
             gaps.append(um(block, upper.getBBox().yMin() - lower.getBBox().yMax()))
-        report.check(bool(gaps) and all(0 < gap <= TOP_CHANNEL_MAX for gap in gaps), "channels at most 12 um",
-                     str([round(gap, 2) for gap in gaps]))
-        check_pins(report, block, [(r"^s_axis_", "west"), (r"^rst_n$", "west"), (r"^clk$", "south"), (r"^m_axis_", "east"),
-                                   (r"^scan_", "south")])
+        report.check(bool(gaps) and all(0 < gap <= channel_max for gap in gaps),
+                     f"channels at most {part['channel'][0]} um", str([round(gap, 2) for gap in gaps]))
+        check_pins(report, block, TOP_PIN_SIDES)
         check_layers(report, block, TOP_TOP_LAYER)
     else:
-        report.check(False, "known level", level)
+        report.check(False, "known level", f"{level} is neither level of {part_path}")
+        return 1
 
     if stage == "place":
-        check_scan(report, block, level)
+        check_scan(report, block, kind)
 
     print(f"{'FLOORPLAN CHECK PASS' if report.failed == 0 else 'FLOORPLAN CHECK FAIL'} ({report.failed} failed)")
     return 0 if report.failed == 0 else 1

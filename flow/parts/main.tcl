@@ -72,3 +72,12 @@ set slice_cell_area_estimate 7000.0
 # Each slice's total power on the sign-off workload, as the slice's own
 # sign-off run measured it (record R20)
 set slice_power_mw    176.0
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+# Bounds on the slice outline's width over height, and on its utilization
+# at the floorplan
+set check_slice_aspect      {1.45 1.75}
+set check_slice_utilization {0.55 0.61}

@@ -61,3 +61,12 @@ set west_strip        30.0
 set east_strip        30.0
 set south_strip       12.0
 set north_strip       12.0
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+# Bounds on the slice outline's width over height, and on its utilization
+# at the floorplan
+set check_slice_aspect      {0.57 0.69}
+set check_slice_utilization {0.55 0.61}
