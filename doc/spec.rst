@@ -900,3 +900,98 @@ b0-equiv-top-a0, b0-equiv-top-rtl). Each level's round is signed off by its
 own configuration, which holds the same limits, times func at 675 ps and
 compares the layout with A0's routed DEF of that level under [frozen] (make
 signoff-b0).
+
+Derivative: one pipeline a slice
+================================
+
+The derivative for 4K30 is the same RTL with PIPES_PER_SLICE = 1: six slices
+of one pipeline each, 72 SRAMs in all, timed at 704 ps only. Its levels keep
+the module names dof_slice and dof_top, and are signed off as dof_slice_p1
+and dof_top_p1. The make variable PART chooses the part (main by default, p1
+for the derivative). A part's settings file in flow/parts holds its level
+names, its pipeline count and its floorplan figures, and the layout steps and
+the floorplan check read them from there. The derivative is synthesized from
+rtl/ with a copy of dof_pkg generated in the build folder, so rtl/ keeps the
+main part's value. Its layout has reached the floorplan at both levels.
+
+First synthesis
+---------------
+
+The following table gives the first synthesis of both levels at 704 ps
+(make PART=p1 synth-slice synth-top). The top was synthesized with the slice
+as a black box without a timing view, so its figures leave the slice out.
+
+==========================  ==================  ==================
+Figure                      Slice               Top
+==========================  ==================  ==================
+Cells                       27,341              8,731
+Registers                   10,417              3,705
+Area, cells and macros      21,520.7 um2        1,533.1 um2
+Macros                      12                  none
+==========================  ==================  ==================
+
+Slice outline
+-------------
+
+The slice is sized by the main part's rule, at 58% starting utilization and
+1.6:1, but long north-south. Lying east-west the outline would be about
+150 um tall, short of two macro rows (168 um) and the central band. The
+following table gives the derivation from the floorplan report of the first
+synthesis. The outline is fixed in the part's settings from these figures.
+
+==========================================  ==================
+Item                                        Area or size
+==========================================  ==================
+12 macros                                   16,853.8 um2
+Standard cells of the scan netlist          5,768.8 um2
+Sum                                         22,622.6 um2
+Core at 58%                                 39,004 um2
+Core at 1:1.6                               156.13 x 249.81 um
+Width on the 0.054 um site grid             156.168 um
+Height in whole steps of 2.16 um            250.560 um
+Slice outline and die, no margin            156.168 x 250.560 um
+Die area                                    39,129.5 um2
+Starting utilization on that outline        57.8%
+Aspect ratio                                1:1.604
+==========================================  ==================
+
+The one pipeline keeps the arrangement of the main part's west half. Its six
+north macros (banks 00 and 01, R0 and MY) and six south macros (banks 10 and
+11, MX and R180) stand flush with the core edges, paired back to back with
+12 um pin channels, so every read pin faces the central band of 82.6 um. The
+macro block, 136.3 um wide, stands flush with the west edge. The 19.8 um span
+east of it gives the south edge its pin gap for the scan pins, clk and
+rst_n. Dispatch pins are on the west edge and output pins on the east edge,
+at the height of the band. The M6 bands are the main part's, 38 tracks of
+every 110 over the whole slice (1,330 of 3,915 tracks, 34.0%).
+
+Top outline
+-----------
+
+The top keeps the main part's grid: the six slices, all R0, in two columns
+and three rows (slice s in column s mod 2 and row s div 2), the 30 um west
+and east strips, the 12 um south and north strips, the bump pitch and the
+drop split. The clock pin stands at the foot of the centre channel on the
+south edge. The following table gives the outline from the floorplan step.
+
+==========================================  ==================
+Item                                        Size
+==========================================  ==================
+Width: west strip, two slices, one          30 + 2 x 156.168 + 12 + 30
+channel, east strip                         = 384.336 um
+Height: south strip, three slices, two      12 + 3 x 250.56 + 2 x 12 + 12
+channels, north strip                       = 799.680 um
+Core on the site and row grid               384.372 x 799.740 um
+Core margin on each side                    2.16 um
+Die                                         388.692 x 804.060 um
+Die area                                    312,532 um2
+==========================================  ==================
+
+Snapped to the 0.192 um track pitch, the channels come out at 11.83 um between
+the columns and 11.90 um between the rows. The top's floorplan was built on
+the stand-in abstract of the slice, with the fixed outline and the slice's
+ports, because the derivative slice has not been placed. That abstract puts
+the slice's south pins at the middle of its south edge, not in the pin gap,
+so the top's scan ports for each slice move once the slice's own views exist.
+Placement, the clock tree, routing, the slice power for the top's drop
+estimate and sign-off of either level have not been run.
