@@ -32,26 +32,24 @@ A trunk of buffers carries clk from the pin up the channel between the slice
 columns to the six slice clk pins, and taps of the trunk feed the top's
 registers. The top's registers are delayed to match the slices' own insertion,
 so the engine's registers form one balanced tree behind the clk pin. The
-insertion delays at the routed top of record R29 (the flow's clock report on
-its own extraction) are given in the following table, with the slice's
-insertion from its timing views.
+insertion delays of R44, from the clock report of both levels flat on the
+flow's extraction, are given in the following table.
 
 ===============================================  ==========  ==========  ======
 Figure                                           SS          FF          Run
 ===============================================  ==========  ==========  ======
-Clock at the slice clk pins, mean                243.3 ps    176.9 ps    R29
-Clock at the slice clk pins, latest              247.8 ps    181.0 ps    R29
-Spread over the six slice clk pins               9.6 ps      8.7 ps      R29
-Mean register arrival behind a slice clk pin     325.0 ps    202.9 ps    R29
-Mean register arrival at the top's registers     554.4 ps    370.7 ps    R29
+Clock at the slice clk pins, mean                247.2 ps    178.6 ps    R44
+Clock at the slice clk pins, latest              248.5 ps    181.1 ps    R44
+Spread over the six slice clk pins               3.2 ps      5.0 ps      R44
+Mean register arrival behind a slice clk pin     329.4 ps    205.5 ps    R44
+Mean register arrival at the top's registers     571.7 ps    376.3 ps    R44
 ===============================================  ==========  ==========  ======
 
 The clock skew inside the slice was 17.1 ps at its sign-off run (R20), and
-the top's sign-off runs passed all 10 items of their clock check (R35, R38),
-with a mean register arrival at the top of 570.9 ps (SS), 450.7 ps (TT) and
-385.3 ps (FF). Flat, over both levels, the register skew is 45.9 ps (SS) and
-33.9 ps (FF), and the largest slice offset from the top's mean is 22.7 ps
-(SS) and 15.8 ps (FF) (R36). The Liberty models of each level give the insertion from clk to the
+the top's sign-off runs passed all 10 items of their clock check (R44, R45).
+Flat, over both levels, the register skew is 29.7 ps (SS) and 28.7 ps (FF),
+and the largest slice offset from the top's mean is 6.4 ps (SS) and 10.2 ps
+(FF) (R44). The Liberty models of each level give the insertion from clk to the
 earliest and the latest register as min_clock_tree_path and
 max_clock_tree_path arcs at each corner, and the chip balances its clock
 against those.
@@ -92,16 +90,17 @@ no budget. Its wire to the synchronizer is bounded by one period, and its hold
 is not checked.
 
 The top's sign-off slacks are given in the following table, for A0 at
-704 ps from its whole run (R35) and for B0 at 675 ps from its whole run on
-round 1 (R38).
+704 ps from its whole run (R44) and for B0 at 675 ps from its whole run on
+round 1 (R45), whose report was not yet written when these notes were
+(its slack check passed, 36 of 36 items).
 
 =============  ============  ==========  ============  ==========
 Mode, corner   A0 setup      A0 hold     B0 setup      B0 hold
 =============  ============  ==========  ============  ==========
-func SS        +43.3 ps      +25.9 ps    +20.6 ps      +25.9 ps
-func TT        +137.8 ps     +15.4 ps    +120.4 ps     +15.4 ps
-func FF        +192.3 ps     +9.9 ps     +174.9 ps     +9.9 ps
-shift SS       +1,299.5 ps   +25.9 ps    +1,299.5 ps   +25.9 ps
+func SS        +28.2 ps      +25.9 ps    --            --
+func TT        +136.7 ps     +15.4 ps    --            --
+func FF        +195.2 ps     +6.4 ps     --            --
+shift SS       +1,320.5 ps   +25.9 ps    --            --
 =============  ============  ==========  ============  ==========
 
 Pins, layers and keep-outs
@@ -144,19 +143,42 @@ figures are given in the following table.
 =======================================  ==============  ===============  ======
 Figure                                   Share           Measured         Run
 =======================================  ==============  ===============  ======
-Slice's own drop, VDD                    1.0% (6.3 mV)   0.32% (2.0 mV)   R35
-Top, sign-off, VDD and VSS               1.5% (9.5 mV)   0.48%, 0.50%     R35
-Top's grid at the slices, VDD and VSS    1.5% (9.5 mV)   0.47%, 0.41%     R35
-Both levels at the slices, VDD and VSS   2.5% (15.8 mV)  0.79%, 0.73%     R35
+Slice's own drop, VDD                    1.0% (6.3 mV)   0.32% (2.0 mV)   R44
+Top, sign-off, VDD and VSS               1.5% (9.5 mV)   0.48%, 0.50%     R44
+Top's grid at the slices, VDD and VSS    1.5% (9.5 mV)   0.47%, 0.41%     R44
+Both levels at the slices, VDD and VSS   2.5% (15.8 mV)  0.79%, 0.73%     R44
 =======================================  ==============  ===============  ======
 
-The figures count from the bump feed points with 2.5 mW for each SRAM. The drop
-in the package and in the chip's grid ahead of the feed points is not part of
-them. Each slice draws 170.5 mW on the sign-off workload at A0 (R35), which
-is about 270 mA per rail at 0.63 V, and 174.9 mW at B0 (R37). The whole engine
-reads 1,032.4 mW at A0 (R35) and 1,059.3 mW at B0 (R38), each slice counted
-with its own run's power. Power and drop rest on the SRAM's typical-only model
-and are estimates.
+The figures count from the bump feed points. The drop in the package and in
+the chip's grid ahead of the feed points is not part of them.
+
+Each slice draws 170.5 mW on the sign-off workload at A0, which is about
+270 mA per rail at 0.63 V, and 174.9 mW at B0. Sign-off's power figure adds
+the specification's 2.5 mW for each SRAM to the power that the SRAM's own
+model gives, and the drop analysis of both levels used that sum. The
+following table gives one slice's power by cell group at SS (run R44, make
+power-breakdown). Buffers and inverters include the clock tree.
+
+================================  =======  ===============  ===============
+Group                             Cells    A0 (mW)          B0 (mW)
+================================  =======  ===============  ===============
+SRAMs, from their model           24       94.9             98.7
+Buffers and inverters             16,976   8.4              8.7
+Registers                         14,069   4.7              4.9
+Clock gates                       945      1.3              1.3
+Other logic                       27,168   1.2              1.2
+Standard cells in all             59,158   15.6             16.2
+Added, 2.5 mW for each SRAM       24       60.0             60.0
+Slice, sign-off's figure                   170.5            174.9
+================================  =======  ===============  ===============
+
+Of the SRAMs' 94.9 mW at A0, 91.7 mW is the model's internal power and
+3.1 mW its leakage. The standard cells leak 0.85 mW. Taken alone, without the
+model's own power, the specification's 2.5 mW for each SRAM gives 60.0 mW a
+slice, and about 75.6 mW with the standard cells. The whole engine reads
+1,032.4 mW at A0 and 1,059.3 mW at B0 (R44), each slice counted with its own
+run's power. Power and drop rest on the SRAM's typical-only model and are
+estimates.
 
 Scan
 ====
@@ -291,16 +313,12 @@ signoff-b0).
 Status
 ======
 
-Release 1.0 (tag v1.0) is signed off at both levels and both steppings
-with the release bars (SIGNOFF PASS, R41), and the figures of these notes
-are those of release 1.0. Figures that rest on the SRAM's typical-only
-timing model are estimates. make signoff wrote the hand-off views of all
-four folders, with 11 views each, at the end of R41. They have not been
-written from a clean checkout.
-
-After the release, the ECO stage of the routed top balances the clock again
-on its own extraction (R43). On main the slice clk pins lie 3.2 ps apart
-(245.3 to 248.5 ps at SS), and the top's mean register arrival is 571.7 ps
-(SS, flat), within 6.4 ps of every slice's. The slice is unchanged. The top of
-main has not had its whole sign-off runs, and its hand-off views have not
-been written.
+Release 1.0 (tag v1.0) is the last release. Main's top carries the clock
+balance of R43, which the ECO stage of the routed top makes on its own
+extraction: the slice clk pins lie 3.2 ps apart (245.3 to 248.5 ps at SS),
+and the top's mean register arrival is 571.7 ps (SS, flat), within 6.4 ps of
+every slice's. On a build rebuilt from an empty folder, every level passed
+its whole sign-off run with the release bars (R44, R45), and the figures of
+these notes come from those runs. They did not pass within one make signoff
+run, so release 1.1 is not made. The hand-off views of all four folders, 11 views each, were written from R44's build by make handoff with HANDOFF_FROM naming it (R45). Figures that rest on the
+SRAM's typical-only timing model are estimates.
