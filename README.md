@@ -21,7 +21,7 @@ dof_slice_b0, with every own check and B0 check passing, in 2 h 46 min. Its
 dof_top_b0 run failed sign-off's frozen check on one cell that the B0 round
 moves since R43, and its hand-off step did not run. With that cell listed
 as an ECO change (commit c4408d1), the B0 top's whole run on the same build
-gave no verdict yet: when this was written, every check it had finished had passed (frozen, slack, drc, lvs, power, clocks and 20 more), and its drop and routing checks were still running (R45), and make handoff then wrote all four folders of hand-off views from that build.
+gave no verdict yet: when this was written, every check it had finished had passed (frozen, slack, drc, lvs, power, clocks and 20 more), its drop check then passed too (4,701 s), and its routing check was still running (R45), and make handoff then wrote all four folders of hand-off views from that build.
 The figures below come from the runs named in each row, and their commits
 are in the runs table.
 
