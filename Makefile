@@ -753,6 +753,7 @@ A0_SIGNOFF     := $(SIGNOFF_OUT)/a0-slice-slack
 A0_TOP_SIGNOFF := $(SIGNOFF_OUT)/a0-top-slack
 
 $(addprefix $(A0_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) &: $(SLICE)/6_final.gds $(SLICE)/6_final.def
+	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/dof_slice.toml -j 4 --only slack --out $(A0_SIGNOFF) > $(SIGNOFF_OUT)/a0-slice-slack.log 2>&1 || true
 	tail -n 3 $(SIGNOFF_OUT)/a0-slice-slack.log
 	test -s $(A0_SIGNOFF)/parasitics/SS.spef -a -s $(A0_SIGNOFF)/parasitics/FF.spef
@@ -905,6 +906,7 @@ b0-slice: $(B0_ROUND)/round.gds $(B0_VIEW_LIBS)
 b0-top: $(B0_TOP_ROUND)/round.gds
 
 $(addprefix $(A0_TOP_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) &: $(TOP)/6_final.gds $(TOP)/6_final.def
+	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/dof_top.toml -j 4 --only slack --out $(A0_TOP_SIGNOFF) > $(SIGNOFF_OUT)/a0-top-slack.log 2>&1 || true
 	tail -n 3 $(SIGNOFF_OUT)/a0-top-slack.log
 	test -s $(A0_TOP_SIGNOFF)/parasitics/SS.spef -a -s $(A0_TOP_SIGNOFF)/parasitics/FF.spef
