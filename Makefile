@@ -313,7 +313,7 @@ early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 
 ci:
 	signoff lock
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function ci-layout ci-derivative
 
 # The function lane's three parts share nothing, so they run side by side:
 # the top's sign-off checks, the slice's, and the project's own checks with
@@ -323,8 +323,14 @@ ci-function:
 
 .PHONY: ci-function-top ci-function-slice ci-function-own
 
+CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
+
+# The design descriptions name the part's package, which a clean tree lacks
+# until the part's build writes it.
+ci-function-top ci-function-slice: $(PART_PKG)
+
 ci-function-top:
-	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-$(TOP_LEVEL)-function
+	signoff run signoff/$(TOP_LEVEL).toml --only $(CI_TOP_CHECKS) --out build/signoff/ci-$(TOP_LEVEL)-function
 
 ci-function-slice:
 	signoff run signoff/$(SLICE_LEVEL).toml --only lock,design,bench,coverage --out build/signoff/ci-$(SLICE_LEVEL)-function
@@ -333,6 +339,15 @@ ci-function-own:
 	$(MAKE) xcheck check-xcheck-fault check-cell-drop-fault
 	$(MAKE) -j2 proofs
 	$(MAKE) check-proof-fault
+
+# The derivative's lane: bench and coverage at both levels, then synthesis
+# and the floorplan checks with their damaged inputs. Its mutation run stands
+# in its whole sign-off runs, since it takes about 18 minutes.
+.PHONY: ci-derivative
+
+ci-derivative:
+	$(MAKE) PART=p1 CI_TOP_CHECKS=lock,design,bench,coverage -j2 ci-function-top ci-function-slice
+	$(MAKE) PART=p1 check-floorplan-start check-floorplan-fault
 
 ci-layout:
 	$(MAKE) final-slice
