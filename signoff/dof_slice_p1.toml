@@ -54,13 +54,6 @@ what   = "unread_input"
 names  = ["in_pipe"]
 reason = "with one pipeline a slice every data beat goes to pipeline 0, so the pipeline select is not decoded"
 
-# The arbiter's single grant index is 0, so the registered out_pipe leaves
-# reset at 0 and stays there.
-[[allow]]
-what   = "constant_output"
-names  = ["out_pipe"]
-reason = "with one pipeline a slice every output beat comes from pipeline 0"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
