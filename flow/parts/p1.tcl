@@ -48,6 +48,11 @@ set slice_pin_edges {
                       south   {scan_* clk rst_n}
 }
 
+# Pins stand eight M4 tracks (0.384 um) apart. On every other track, the
+# top's router could reach some of them only by vias inside the pins, whose
+# M5 stubs shorted with their neighbours'. The band has room for 190.
+set pin_track_spacing 8
+
 # ----------------------------------------------------------------------------
 # Top floorplan
 # ----------------------------------------------------------------------------

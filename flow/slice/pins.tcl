@@ -95,7 +95,13 @@ for {set x [expr {[um [$core xMin]] + $m5_strap_offset}]} {$x < [um [$die xMax]]
   lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {$x - $pin_strap_clearance}] \
     [expr {$x + $pair_width + $pin_strap_clearance}]]
 }
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver {*}$excluded
+# A part may keep its pins further apart than the placer's default of two
+# tracks, so that the top's router can drop a via beside each pin.
+set spacing {}
+if {[info exists pin_track_spacing]} {
+  set spacing [list -min_distance $pin_track_spacing -min_distance_in_tracks]
+}
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver {*}$spacing {*}$excluded
 
 # ----------------------------------------------------------------------------
 # Report and save

@@ -119,6 +119,12 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb flow/top/gds.py $(SLICE)/6_final.gds $(SL
 	$(PYTHON_EXE) flow/top/gds.py $(TOP)/6_final.def $(SLICE)/views/dof_slice.lef $(SLICE)/6_final.gds \
 	  $@ dof_top dof_slice 2>&1 | tee $(TOP)/logs/6_gds.log
 
+# Wires that cross a slice, with their lengths and slack
+.PHONY: crossings-top
+
+crossings-top: $(TOP)/6_final.odb flow/top/crossings.tcl
+	$(TOP_LATE_ENV) $(PNR_RUN) flow/top/crossings.tcl 2>&1 | tee $(TOP)/logs/6_crossings.log
+
 # ----------------------------------------------------------------------------
 # Top views
 # ----------------------------------------------------------------------------
