@@ -268,3 +268,47 @@ routed top of record R29. The findings are listed in the following table.
        kit's figures, and keeps the rule for its reason, that no buffer can
        stand over a slice.
      - specification, section Floorplan
+
+Derivative
+==========
+
+The derivative (specification, section Derivative: one pipeline a slice) was
+reviewed against the requirements, the main part's specification, its RTL and
+its run records in the same way. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 27
+     - With three slice columns and two rows, dispatch from the west strip to
+       the east column runs about 324 um, some 300 um of it over slices where
+       no buffer can stand. The top's row relays are built for two columns and
+       three rows, so slices 2 and 3 would also lose theirs.
+     - serious
+     - The derivative keeps two columns and three rows in the main part's
+       slice order. No top wire crosses more than one slice.
+     - make PART=p1 crossings-top on the routed top (R49)
+   * - 28
+     - The flat timing session and the floorplan check named the main part's
+       levels, expected 24 macros and an outline long east-west, with one
+       pipeline in each half and a centre gap for the south pins.
+     - serious
+     - The scripts take the part's figures from its settings file (macro
+       count, outline and orientation, macro rows, pin gaps, level names).
+     - every own check run with PART=p1, and its damaged-input run (R50)
+   * - 29
+     - An RTL edit for the derivative would synthesize the main part again,
+       while the placement's name patterns, the B0 frozen table and the touch
+       counts are taken against A0's routed database.
+     - serious
+     - rtl/ stays as released. The derivative's package is a copy generated in
+       its build folder. After a flow change the main part is rebuilt and its
+       routed DEF and GDS are compared with the released ones.
+     - R46 and R51

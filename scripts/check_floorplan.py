@@ -226,7 +226,7 @@ def check_slice_macros(report, block, part):
     report.check(ok, "pin channels", f"{len(channels)} facing pairs, gaps {sorted(set(round(gap, 2) for gap in channels))}")
 
 
-def reachable(net, depth=16):
+def reachable(net, depth=64):
     """Sinks reached from a net through buffers and inverters: SI pins, output ports and slice scan pins."""
     found = []
     frontier = [net]
