@@ -912,7 +912,8 @@ for the derivative). A part's settings file in flow/parts holds its level
 names, its pipeline count and its floorplan figures, and the layout steps and
 the floorplan check read them from there. The derivative is synthesized from
 rtl/ with a copy of dof_pkg generated in the build folder, so rtl/ keeps the
-main part's value. Its layout has reached the floorplan at both levels.
+main part's value. Both levels are routed to GDS in a first pass (records R49
+and R50).
 
 First synthesis
 ---------------
@@ -988,10 +989,50 @@ Die area                                    312,532 um2
 ==========================================  ==================
 
 Snapped to the 0.192 um track pitch, the channels come out at 11.83 um between
-the columns and 11.90 um between the rows. The top's floorplan was built on
-the stand-in abstract of the slice, with the fixed outline and the slice's
-ports, because the derivative slice has not been placed. That abstract puts
-the slice's south pins at the middle of its south edge, not in the pin gap,
-so the top's scan ports for each slice move once the slice's own views exist.
-Placement, the clock tree, routing, the slice power for the top's drop
-estimate and sign-off of either level have not been run.
+the columns and 11.90 um between the rows. No top wire crosses more than one
+slice: dispatch to the east column crosses one west-column slice in the
+reserved M6 bands, and the outputs of the west column cross one east-column
+slice on their way to the east strip.
+
+Pins
+----
+
+The slice keeps the main part's pin sides. Dispatch pins (89) stand on the
+west edge and output pins (71) on the east edge, between 88.0 and 162.6 um,
+and the twelve scan, clock and reset pins in the 11.8 um south pin gap. The
+derivative's pins stand eight M4 tracks (0.384 um) apart, where the main
+part's stand two apart. With two tracks, the top's router reached some output
+pins only by vias inside the pins, and the M5 stubs of neighbouring pins
+shorted. The band holds about 190 pins an edge at the wider pitch.
+
+Clock
+-----
+
+The top's trunk is built by the main part's script for this die (see
+Clocking): from the clk port at the foot of the centre channel, up the channel
+to the middle row, and along the row channels and strips to the six slice
+pins. The main part's insertion bound of 239 ps at SS includes 17 ps that B0
+takes from the input paths. The derivative is timed at A0 only, so by the
+same rate of 0.23 ps of input setup for each picosecond of trunk, its bound
+at SS is 239 + 17 / 0.23, about 313 ps to the farthest slice pin. The
+following table gives the routed figures from the clock report across both levels (record R49).
+
+==========================================  ==============  ==============
+Figure                                      SS              FF
+==========================================  ==============  ==============
+Slice clock pins, routed                    285.1-297.4 ps  201.6-209.9 ps
+Spread of the slice pins                    12.3 ps         8.4 ps
+Slice's insertion behind its pin            330.3-331.2 ps  205.6-206.1 ps
+Largest slice register mean against top's   6.9 ps          9.8 ps
+Top's mean register arrival                 621.8 ps        405.8 ps
+Register skew, flat                         34.5 ps         27.0 ps
+==========================================  ==============  ==============
+
+Supply and budgets
+------------------
+
+The grid, the bump pitch and the drop split (1.0% in the slice, 1.5% in the
+top's grid) are the main part's. The top's supply sources are the bump points
+of its own grid (signoff/dof_top_p1_bumps.toml, 2,772 VDD and 2,700 VSS
+points). The port budgets are the main part's, and the throughput goal is
+340 Mpix/s on the sustained workload (six pipelines at the 25-cycle limit).

@@ -25,6 +25,19 @@ dof_slice_b0,setup_slack_ns,0.016183
 dof_slice_b0,synth_cells,45986
 dof_slice_b0,timed_endpoints,62508
 dof_slice_b0,wire_length_um,494313
+dof_slice_p1,bench_mpix_per_s,371.8
+dof_slice_p1,cell_area_um2,6654.94
+dof_slice_p1,core_area_um2,39129.5
+dof_slice_p1,die_area_um2,39129.5
+dof_slice_p1,excepted_endpoints,8
+dof_slice_p1,exceptions,6
+dof_slice_p1,hold_slack_ns,0.000656
+dof_slice_p1,period_ns,0.704
+dof_slice_p1,power_mw,87.1781
+dof_slice_p1,setup_slack_ns,0.02698
+dof_slice_p1,synth_cells,27329
+dof_slice_p1,timed_endpoints,45655
+dof_slice_p1,wire_length_um,282021
 dof_top,bench_mpix_per_s,743.6
 dof_top,cell_area_um2,2702.37
 dof_top,core_area_um2,526823
