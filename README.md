@@ -111,8 +111,6 @@ The open items are listed here. signoff/pending holds no row on main.
   load, at its 40 s note. make bench, which compiles with -Os, takes about
   54 s. The derivative's nine bench runs take 53 s together with make
   bench-p1, and 27.4 s in sign-off's own measure.
-- In R42, the slice's mutation run and gate-level simulation were not
-  repeated.
 - make signoff beside other work: in R48 the derivative's sign-off runs and
   CI ran beside it, under a reserve of 8 GB. Free memory fell to under 1 GB
   once, when CI started beside both top runs, and a guard ended the
