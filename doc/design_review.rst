@@ -145,7 +145,7 @@ engine: interface.
      - test=workload, sending one beat per turn
    * - 15
      - Egress credits and configuration beats could reach slices still in
-       reset, because the slices leave reset up to three cycles after the top.
+       reset, because the slices leave reset up to four cycles after the top.
      - serious
      - Each slice's output credit counter starts at the egress FIFO's depth and
        the egress returns none after reset. s_axis_tready stays low after reset

@@ -61,8 +61,8 @@ rst_n is asynchronous to clk and active low. It must be held low for at least
 3 cycles while clk runs, because the first edge may sample it metastable, the
 second samples it cleanly and the third covers its skew against clk. The
 engine synchronizes rst_n in two flops and stretches the internal reset to 16
-cycles after the synchronized rst_n rises, so s_axis_tready rises some cycles
-after rst_n does. The behavior at the ports is given in Depth-of-field engine:
+cycles after the synchronized rst_n rises. The behavior at the ports, with the
+edge at which s_axis_tready rises, is given in Depth-of-field engine:
 interface, section Reset. While scan_mode is high the internal reset is held
 inactive.
 
@@ -201,11 +201,11 @@ Stripe fetch
 
 The ISP's stripe fetch must keep the sender rules of Depth-of-field engine:
 interface, section Sender rules and errors. They limit the number of open
-stripes, require that the stripes of a frame be closed before the next
-configuration packet, and ask for open stripes to be interleaved in short
-turns. A fetch that breaks the last rule still gets correct output, but at a
-lower rate. Sending a whole line of a stripe in one turn, for example, stalls
-the input stream on one pipeline for most of an output row.
+stripes, bound how long a stripe may stay open across configuration packets,
+and ask for open stripes to be interleaved in short turns. A fetch that breaks
+the last rule still gets correct output, but at a lower rate. Sending a whole
+line of a stripe in one turn, for example, stalls the input stream on one
+pipeline for most of an output row.
 
 Hand-off views
 ==============

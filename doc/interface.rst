@@ -42,6 +42,8 @@ scan_out          out    28     south   scan chain outputs
 A transfer takes place on a rising edge of clk at which both valid and ready are
 high. s_axis_tready and m_axis_tvalid come straight from registers. The engine
 never lowers m_axis_tvalid, nor changes the output beat, before the transfer.
+Once s_axis_tready has risen after reset (section 6), it is low only while beats
+wait in the ingress, so an engine that holds no waiting beat keeps it high.
 
 Input beats
 ===========
@@ -133,9 +135,9 @@ Bits     Entry 0                     Entries 1 to 11 (band k)
 
 Bands 1 to n of the kernel are used, in order. A kernel table is legal when each
 band's inner box lies within its outer box and no two of the kernel's parts
-(the centered box and the bands) overlap. For an illegal table the pixel values
-are undefined. The beats, marks and TIDs of the output are as specified whatever
-the tables hold.
+(the centered box and the bands) overlap. A pixel whose radius selects an illegal
+kernel has undefined values. Every other pixel is as specified, and the beats,
+marks and TIDs of the output are as specified whatever the tables hold.
 
 After reset both sets hold zeros: radius 0 for every depth code, a 1 x 1 box with
 no bands for every radius, and T = 0. Set 0 is current. With these tables the
@@ -147,16 +149,16 @@ Table sets and packets
 A packet writes the set that is not current, and its last beat makes that set
 current. Words that the packet does not write keep the values that that set held
 before. A stripe uses the set that was current at its first beat, until its last
-output beat has left its pipeline.
+output beat has left its slice.
 
-Before writing its first word, a packet waits at the input (s_axis_tready low)
-until no draining stripe uses the set that it writes. Draining stripes need no
-further input, so the wait always ends. The sender closes (sends the last beat
-of) every stripe that began before a packet before it sends the next packet, so
-no open stripe holds that set. If one does (a sender error), the packet does not
-wait for it, to avoid a hang, and that stripe's pixel values are undefined. Data beats of open stripes may be sent between the
-beats of a packet. They are processed normally, and a stripe whose first beat
-comes before the packet's last beat uses the set current before the packet.
+Before writing its first word, a packet waits in the ingress until no draining
+stripe uses the set that it writes. Draining stripes need no further input, so
+the wait always ends. Under the sender rules of section 5.1 no open stripe holds
+that set. If one does (a sender error), the packet does not wait for it, to
+avoid a hang, and that stripe's pixel values are undefined. Data beats of open
+stripes may be sent between the beats of a packet. They are processed normally,
+and a stripe whose first beat comes before the packet's last beat uses the set
+current before the packet.
 
 Processing
 ==========
@@ -205,13 +207,14 @@ Rules
 -----
 
 The engine has N = 6 x PIPES_PER_SLICE pipelines (twelve as built, six at
-PIPES_PER_SLICE = 1), and each stripe runs in one of them. A stripe is
-open from its first beat until its last beat is sent, and it then drains until
-its last output beat has been accepted at m_axis. The sender must keep these
-rules:
+PIPES_PER_SLICE = 1), and each stripe runs in one of them. Pipeline p is
+pipeline p mod P of slice p div P, with P = PIPES_PER_SLICE. A stripe is open
+from its first beat until its last beat is sent, and it then drains until its
+last output beat has been accepted at m_axis. The sender must keep these rules:
 
 * At most N stripes are open at a time.
-* Every stripe that began before a packet is closed before the next packet.
+* A stripe whose first beat comes before a packet's last beat is closed before
+  the next packet's first beat.
 * For the stated rate, the open stripes are sent interleaved, at most four beats
   of one stripe in a turn. With longer turns the rate falls (see section 7).
 
@@ -219,7 +222,9 @@ Outcomes
 --------
 
 Where requests can meet on one resource, the outcome is given in the following
-table. TID t is free when no stripe of that TID is open or draining.
+table. TID t is free when no stripe of that TID is open or draining. A beat that
+waits is held in the ingress, which takes it and up to two beats behind it
+before s_axis_tready falls.
 
 ================================================  ================================================
 Case                                              Outcome
@@ -237,8 +242,8 @@ First beat, TID t open (a sender error)           the beat is taken as an ordina
 Data beat, TID t open                             taken by t's pipeline
 Data beat, TID t free or draining (a sender       accepted and dropped
 error)
-First beat of a packet, the set that it writes    the beat waits until those stripes have
-held by draining stripes                          drained
+First beat of a packet, the set that it writes    the beat waits until the last output beat of
+held by draining stripes                          each of those stripes has left its slice
 First beat of a packet, the set that it writes    the packet writes at once (a sender error:
 held by an open stripe                            that stripe's pixel values are undefined)
 Output back-pressure (m_axis_tready low)          beats wait in the pipelines, and the input
@@ -247,7 +252,7 @@ Input pause (s_axis_tvalid low)                   pipelines stall without losing
 ================================================  ================================================
 
 A TID stays reserved until the last beat of its stripe has been accepted at
-m_axis, although its pipeline is free once that beat has left the pipeline. A new
+m_axis, although its pipeline is free once that beat has left its slice. A new
 stripe with the same TID therefore never overtakes the old one at the output.
 
 Reset
@@ -256,15 +261,19 @@ Reset
 rst_n is asynchronous to clk and is synchronized inside the engine by two flops.
 It must be held low for at least 3 cycles of a running clk. From 3 cycles after
 rst_n falls until 16 cycles after the synchronized rst_n rises, the top logic is
-held in reset, and each slice is held in reset for the same length, up to three
-cycles later. A reset clears every stripe, credit and buffer, and sets both table
-sets to their reset values. Beats that were inside the engine are lost; no beat of
-a stripe that began before the reset leaves after it.
+held in reset. Each slice is held in reset for the same length, 1 to 4 cycles
+later (slice 0 first, slice 5 last). A reset clears every stripe, credit and
+buffer, and sets both table sets to their reset values. Beats that were inside
+the engine are lost; no beat of a stripe that began before the reset leaves
+after it.
 
 While the logic behind a port is in reset, that port accepts no transfer.
 s_axis_tready stays low during reset and afterwards until every slice has left
-reset and returned its input credits. m_axis_tvalid stays low during reset. The
-first beat offered after s_axis_tready rises is accepted at once.
+reset and returned its input credits. It rises in time for the 36th rising edge
+of clk after rst_n rises, or the 37th where the synchronizer resolves late, so a
+beat offered from the rise of rst_n on is taken at that edge. The first beat
+offered after s_axis_tready rises is accepted at once. m_axis_tvalid stays low
+during reset.
 
 scan_mode high holds the internal reset inactive, so that scan shift does not
 disturb it.
@@ -277,7 +286,10 @@ center read of each output pixel, and one on each box of its kernel. At radius 1
 everywhere with 11 bands, a stripe row costs 128 + 106 x 24 = 2,672 cycles, or
 20.9 cycles per input pixel. Twelve pipelines then take 0.575 input pixels a
 cycle, 816 Mpix/s at 1.42 GHz, when the sender interleaves as section 5.1 says.
-The limit is 25 cycles per input pixel, 681 Mpix/s at 1.42 GHz.
+The limit is 25 cycles per input pixel in each pipeline, 681 Mpix/s for twelve
+pipelines at 1.42 GHz. It holds in steady state, with every pipeline on a stripe
+at radius 11 and 11 bands, the open stripes sent as section 5.1 says, and
+m_axis_tready high.
 
 Before its first output row a pipeline spends write cycles alone. A stripe sent
 alone to an idle pipeline, with s_axis_tvalid high, is therefore taken at one

@@ -205,11 +205,15 @@ before the first output row are paid back by the last output rows, which have no
 rows left to write.
 
 The schedule assumes that input is waiting whenever the builder needs it. The
-write run after each output row (section 4.2) needs 12 beats in 24 cycles, three
-times the input FIFO, so the rest of the run waits for beats that come over the
-shared input stream. These waits and the start of each stripe are paid from the
-reserve of 528 cycles. The sustained workload of the testbench measures the
-result.
+write run after each output row (section 4.2) needs 12 beats in 24 cycles,
+three times the input FIFO, so the rest of the run waits for beats that come
+over the shared input stream. These waits and the start of each stripe are paid
+from the reserve of 528 cycles. The sustained workload of the testbench
+measures the result. It loads radius 11 with 11 bands for every depth code,
+sends 2N + 1 one-row stripes for N pipelines one after another, each whole,
+with m_axis_tready high, and counts the data beats taken from the first beat of
+stripe N + 1 to the first beat of stripe 2N + 1, a round in which every
+pipeline is busy.
 
 The ports carry the load easily. At the schedule's rate the input takes 0.29
 beats a cycle and the output 12 x 53/2,672 = 0.24 beats a cycle.
@@ -301,18 +305,25 @@ Credits
 Flow control into and out of the slices uses the credits of the following table.
 No ready signal crosses the die within a cycle.
 
-=====================  ==========  =========================  ====================
-Loop                   Depth       Counter after reset        First credits
-=====================  ==========  =========================  ====================
-Input, per pipeline    4 beats     0, in the top              4, when the slice
-                                                              leaves reset
-Output, per slice      4 beats     4, in the slice            none
-=====================  ==========  =========================  ====================
+=====================  ========  =====================  ==================  ==================
+Loop                   Depth     Counter after reset    First credits       Round trip
+=====================  ========  =====================  ==================  ==================
+Input, per pipeline    4 beats   0, in the top          4, when the slice   8 cycles (slice 0)
+                                                        leaves reset        to 14 (slice 5)
+Output, per slice      4 beats   4, in the slice        none                5 cycles (east
+                                                                            column), 9 (west)
+=====================  ========  =====================  ==================  ==================
 
-The input FIFO holds one turn of the sender (four beats of a stripe), so a turn
-to an empty FIFO is taken without stalling the stream. A slice needs
-2 x 53/2,672 = 0.04 output beats a cycle, and four credits over a round trip of
-up to 10 cycles sustain 0.4.
+A round trip runs from the cycle in which a beat spends a credit to the first
+cycle in which that credit can be spent again, while no FIFO on the way holds
+the beat back. The input round trip grows by 2 cycles for each further register
+stage between the ingress and a slice, one each way (section 12). The input
+FIFO holds one turn of the sender (four beats of a stripe), so a turn to an
+empty FIFO is taken without stalling the stream, and four credits over a round
+trip of up to 14 cycles carry a stripe sent alone at one beat every 3.5 cycles,
+the first-row rate of Depth-of-field engine: interface, section 7. A slice
+needs 2 x 53/2,672 = 0.04 output beats a cycle, and four credits over a round
+trip of up to 9 cycles sustain 0.44.
 
 Egress
 ------
@@ -757,14 +768,16 @@ top. The behavior at the ports is given in Depth-of-field engine: interface,
 section 6. The lengths below are derived from the stages that a reset must
 cover, which the following table lists.
 
-==========================================  ===============
-Stage                                       Cycles
-==========================================  ===============
-rst_n synchronizer                          2
-Reset distribution to the far slice         up to 3
-Top registers next to a slice, each way     up to 3
-Slice port registers, each way              2
-==========================================  ===============
+==============================================  ===============
+Stage                                           Cycles
+==============================================  ===============
+rst_n synchronizer                              2
+Reset distribution to a slice's logic           1 to 4
+Reset distribution to the egress                2
+Top registers, ingress to a slice and back      1 to 4 each way
+Top registers, slice to the egress and back     0 to 2 each way
+Slice port registers                            1 each way
+==============================================  ===============
 
 rst_n must be held low for at least 3 cycles of a running clk. The first edge
 after rst_n falls may sample it in a metastable state. The second edge samples
@@ -773,10 +786,19 @@ it cleanly, and the third cycle is margin for the skew of rst_n against clk.
 The synchronizer stretches the internal reset to 16 cycles after the
 synchronized rst_n rises. The egress leaves reset 2 cycles after the rest of
 the top, through its own stages, and a second two-flop synchronizer of rst_n
-beside it clears the output port from the third edge after rst_n falls. Each slice enters and leaves reset up to 3 cycles after
-the top, so it is in reset together with the top for at least 16 - 3 = 13
-cycles. The longest path in flight between the top and a slice is 3 + 2 = 5
-cycles each way, and a credit round trip 10 cycles. A beat or credit sent just
+beside it clears the output port from the third edge after rst_n falls.
+
+A slice's reset passes r stages in slice row r (0 to 2), one more in the centre
+channel for the east column, and the slice's own reset register. Each slice
+therefore enters and leaves reset 1 to 4 cycles after the top (slice 0 first,
+slice 5 last), and is in reset together with the top for at least 16 - 4 = 12
+cycles. Between the ingress and a slice, a beat passes up to three row
+registers and the centre-channel relay of the east column, and an input credit
+passes that relay and up to three credit registers. Between a slice and the
+egress, a beat or an output credit passes the two relays of the west column.
+The longest path in flight between the top and a slice is therefore 4 + 1 = 5
+cycles each way, and the longest credit round trip is 14 cycles (section 6.2),
+less than the top's reset of at least 16 cycles. A beat or credit sent just
 before its sender entered reset therefore reaches its receiver before the
 receiver leaves reset, and none survives the reset.
 
@@ -812,8 +834,7 @@ At 1 a slice holds one pipeline, both table sets and 12 macros (16,854 um2), and
 about 30,000 cells (4,000 um2, an estimate). At 58% and 1.6:1 that gives about
 240 x 150 um, and neither two macro rows (168 um tall) nor one row (273 um long)
 fits it lying east-west. The same arrangement of one pipeline fits with the long
-side north-south, about 150 x 240 um, with a central band of about 70 um. The
-rate goal of the sustained workload applies at 2 only.
+side north-south, about 150 x 240 um, with a central band of about 70 um.
 
 B0 timing ECO
 =============
