@@ -66,7 +66,7 @@ IR drop) are estimates.
 | Hand-off views, A0 and B0 of both levels | built | 4 folders of 11 views, with manifests, written by make signoff from the empty build (1,002 s) | R48 |
 | Bench runs together, sign-off's bench check | under 40 s | 35.4 s at a load of about 11 (R42); 40 s and 41 s in the CI run of commit 360b022 | R42 |
 | Top mutants caught, all / control logic | at least 85% / 70% | 28 of 30 / 20 of 20; survivors 19 and 25, both proved to change no output | R42 |
-| CI on a clean checkout | passes, aim 30 minutes | passed in 19 min 56 s with the derivative's lane (.ci/run on a clean clone of commit 31e8a37, empty HOME, beside a sign-off run) | R51 |
+| CI on a clean checkout | passes, aim 30 minutes | passed in 35 min 15 s, of which the top's mutation run took 1,807 s (.ci/run on a clean clone of commit 65d4154, empty HOME, nothing beside it); 19 min 56 s at commit 31e8a37 | R52, R51 |
 
 ## Derivative (PART=p1)
 
@@ -107,6 +107,8 @@ The open items are listed here. signoff/pending holds no row on main.
   A0 (+28.2 ps) and 3.5 ps of hold at FF (+6.4 ps), on input paths from
   m_axis_tready.
 - The top's 3,325 hold buffers were not cut further.
+- CI took 35 min 15 s on this machine at commit 65d4154, over its aim of 30
+  minutes, because the top's mutation run took 1,807 s (R52).
 - Sign-off's bench check took 40 s and 41 s in the CI run of 360b022 under
   load, at its 40 s note. make bench, which compiles with -Os, takes about
   54 s. The derivative's nine bench runs take 53 s together with make
